@@ -108,6 +108,7 @@ include flow/back_end.mk
 
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
+SIGNOFF_FLAGS ?=
 .PHONY: test model-test function-test early
 test: model-test function-test ci-flow early
 
@@ -144,7 +145,7 @@ floorplan-check: $(BUILD)/final.odb
 # Whole sign-off of the final layout, then the project's own checks; every one runs, and any miss fails the target
 signoff: handoff
 	@status=0; \
-	$(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
 	for check in scan-sim reset-sim clock-report hold-report floorplan-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

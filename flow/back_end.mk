@@ -4,9 +4,10 @@ THREADS ?= 8
 HANDOFF := $(BUILD)/handoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 BACK_END_TCL := flow/sram_clocks.tcl flow/report.tcl flow/libraries.tcl $(SETTINGS)
+ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/clock_tree.tcl flow/skew_schedule.tcl $(BACK_END_TCL)
 CORNERS := ss tt ff
 
-.PHONY: cts grt route final gds handoff clock-report hold-report skew-schedule
+.PHONY: cts grt route eco final gds handoff clock-report hold-report skew-schedule
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
@@ -14,7 +15,11 @@ $(BUILD)/stamps/grt: $(BUILD)/cts.odb flow/route.tcl $(BACK_END_TCL) constraints
 	$(stamp)
 $(BUILD)/stamps/route: $(BUILD)/grt.odb flow/route.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
-$(BUILD)/stamps/final: $(BUILD)/route.odb flow/finish.tcl $(BACK_END_TCL) FORCE
+$(BUILD)/stamps/eco_shift: $(BUILD)/route.odb $(ECO_TCL) constraints/shift.sdc FORCE
+	$(stamp)
+$(BUILD)/stamps/eco: $(BUILD)/eco_shift.odb $(ECO_TCL) constraints/func.sdc FORCE
+	$(stamp)
+$(BUILD)/stamps/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
 
 # Clock tree and repair, then the tree's figures at both corners
@@ -40,6 +45,25 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/stamps/route
 	@mkdir -p $(LOGS)
 	ROUTE_STAGE=detailed THREADS=$(THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# Post-route ECO, shift mode then functional mode, each on the parasitics extracted from its input
+# Each stage extracts its input at ss and ff in sessions of their own. The shift stage routes its changes
+# globally, and the functional stage routes both stages' changes in detail.
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
+	@mkdir -p $(LOGS) $(BUILD)/eco
+	@for corner in ss ff; do \
+	  EXTRACT_DATABASE=$(BUILD)/route.odb CORNER=$$corner SPEF=$(BUILD)/eco/route_$$corner.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/eco_extract_route_$$corner.log | tail -1 || exit 1; \
+	done
+	ECO_STAGE=shift THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	@mkdir -p $(LOGS) $(BUILD)/eco
+	@for corner in ss ff; do \
+	  EXTRACT_DATABASE=$(BUILD)/eco_shift.odb CORNER=$$corner SPEF=$(BUILD)/eco/eco_shift_$$corner.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/eco_extract_eco_shift_$$corner.log | tail -1 || exit 1; \
+	done
+	ECO_STAGE=func THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
 
 # Fill, final database, netlist, abstract and SDC copies
 final: $(BUILD)/final.odb

@@ -2,13 +2,14 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $project_root/flow/report.tcl
+source $project_root/flow/extract.tcl
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
 if {![info exists ::env(CORNER)]} {
 
   # Fill the rows and save the final database
-  read_db $build_dir/route.odb
+  read_db $build_dir/eco.odb
   source $project_root/flow/libraries.tcl
   set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
   filler_placement $fill_cells
@@ -45,16 +46,7 @@ if {![info exists ::env(CORNER)]} {
   read_sdc $build_dir/handoff_constraints.sdc
 
   # Extract the corner's parasitics, and time with them
-  set rc_rules(ss) max
-  set rc_rules(ff) min
-  set rc_rules(tt) nom
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
-  file delete -force $handoff_dir/${design}_$corner.spef
-  write_spef $handoff_dir/${design}_$corner.spef
-  if {![file exists $handoff_dir/${design}_$corner.spef]} {
-    error "finish: no parasitics extracted at $corner"
-  }
+  extract_corner $corner $handoff_dir/${design}_$corner.spef
   read_spef $handoff_dir/${design}_$corner.spef
 
   # Report the corner and write its model
