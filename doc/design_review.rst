@@ -126,9 +126,10 @@ check that covers it.
      - East registers are at least 2.7 mm from the clock pin. A stock tree
        of ``clkbuf_4`` or ``clkbuf_8`` gives about 5 ns of insertion
        against the 3.5 ns limit.
-     - Clock mux at the pin, ``clkbuf_16`` spine on the centreline with a
-       wide non-default rule, gates at its taps, one leaf level, and
-       insertion reported after every tree build.
+     - Clock mux at the pin, ``clkbuf_16`` spine on the centreline, gates
+       at its taps, one leaf level, and insertion reported after every
+       tree build. The spine is routed at default width, since the
+       post-route ECO cannot keep a wide non-default rule.
      - Insertion report after the tree in every run, sign-off ``clocks``
    * - R12
      - medium
@@ -176,7 +177,10 @@ check that covers it.
        than the 0.6 ns skew limit.
      - The tree must be balanced across the spine's taps, so that the port
        registers and every flop outside the schedule are within 0.6 ns.
-     - Skew script after the tree
+       The post-route ECO delays the early leaves into a 0.55 ns window on
+       extracted parasitics.
+     - Clock report (``flow/clock_report.tcl``) on the final database at
+       ss and ff
    * - S5
      - low
      - A coefficient load during the freeze that waited for the freeze to

@@ -30,16 +30,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Take the non-default rule off the clock trunks while the changes are routed
-# With the rule on, the incremental router rerouted every trunk, on narrow wires, and the clk_core skew at ss
-# doubled. Without it the router keeps their wide wires as they are. No change below touches a trunk net.
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend trunk_nets [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
 global_route -start_incremental
 set rerouted_nets {}
 
@@ -142,11 +132,12 @@ if {$stage eq "func"} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 
-  # Give each late and heavily loaded clock gate a clkbuf_16 beside its output
-  # A gate that drives its leaves over a millimetre of wire takes about 1 ns at ss for its rising edge. The
-  # buffer takes that load, so the gate and its leaves both see a sharp edge. A lightly loaded gate only gets
-  # later with the buffer, so a gate qualifies by its own delay.
-  set late_limit [expr {$nominal + 0.25}]
+  # Choose the clock cells to change, all on the extracted arrivals
+  # Each change drops the parasitics of the nets it touches, so every choice is made before the first change. A
+  # late clock gate that is heavily loaded gets a buffer, and the latest flop elsewhere then sets a window of
+  # 0.55 ns. Every leaf and SRAM port that arrives before the window is delayed into it.
+  set late_gates {}
+  set gated_pins {}
   foreach inst [$block getInsts] {
     if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
       continue
@@ -154,42 +145,58 @@ if {$stage eq "func"} {
     set output [$inst findITerm GCLK]
     lassign [sink_range $output] earliest latest
     set gate_delay [expr {[clock_tree::arrival $output] - [clock_tree::arrival [$inst findITerm CLK]]}]
-    if {$latest > $late_limit && $gate_delay > 0.8} {
-      lassign [$output getAvgXY] found x y
-      set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-      set loads [clock_tree::loads [$output getNet]]
-      clock_tree::move_loads $loads [clock_tree::cell sky130_fd_sc_hd__clkbuf_16 clkdrive_$label [$output getNet] $x $y]
-      puts [format "eco: %s takes %.3f ns and drives %d leaves up to %.3f ns, now through a clkbuf_16" \
-        [$inst getName] $gate_delay [llength $loads] $latest]
+    if {$latest > $nominal + 0.25 && $gate_delay > 0.8} {
+      lappend late_gates [list $inst $gate_delay $latest]
+      foreach sink [clock_tree::sinks [$output getNet]] {
+        dict set gated_pins [[$sink getInst] getName] 1
+      }
     }
   }
-
-  # Delay each early SRAM port, by clkbuf_2 cells ahead of its inverter
-  # The macro and its read registers hang on that inverter, so they move together and the read-register rule
-  # holds. A clkbuf_2 ahead of the clkinv_16 adds about 0.3 ns at ss. A port on a trunk net is left alone, since
-  # rerouting the trunk would move every leaf on it.
-  set early_limit [expr {$nominal - 0.25}]
-  set step 0.3
+  set window_end [tcl::mathfunc::max {*}[lmap entry $arrivals {
+    expr {[dict exists $gated_pins [[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getName]] ? [continue] :
+      [lindex $entry 1]}
+  }]]
+  set window_start [expr {$window_end - 0.55}]
+  set early_cells {}
   foreach inst [$block getInsts] {
-    if {![string match clkinv_sram_* [$inst getName]]} {
-      continue
+    set name [$inst getName]
+    if {[string match clkinv_sram_* $name] ||
+        ([string match clkleaf_* $name] && ![string match clkleaf_sram_* $name])} {
+      lassign [sink_range [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]] earliest latest
+      if {$earliest < $window_start} {
+        lappend early_cells [list $inst $earliest]
+      }
     }
+  }
+  puts [format "eco: clk_core window %.3f to %.3f ns at ss, %d late gates, %d early leaves and SRAM ports" \
+    $window_start $window_end [llength $late_gates] [llength $early_cells]]
+
+  # Give each late and heavily loaded clock gate a clkbuf_16 beside its output
+  # A gate that drives its leaves over a millimetre of wire takes about 1 ns at ss for its rising edge. The
+  # buffer takes that load, so the gate and its leaves both see a sharp edge. A lightly loaded gate only gets
+  # later with the buffer, so a gate qualifies by its own delay.
+  foreach entry $late_gates {
+    lassign $entry inst gate_delay latest
+    set output [$inst findITerm GCLK]
+    lassign [$output getAvgXY] found x y
+    set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set loads [clock_tree::loads [$output getNet]]
+    clock_tree::move_loads $loads [clock_tree::cell sky130_fd_sc_hd__clkbuf_16 clkdrive_$label [$output getNet] $x $y]
+    puts [format "eco: %s takes %.3f ns and drives %d leaves up to %.3f ns, now through a clkbuf_16" \
+      [$inst getName] $gate_delay [llength $loads] $latest]
+  }
+
+  # Delay each early leaf and each early SRAM port by a clkbuf_2 ahead of its input
+  # A clkbuf_2 ahead of a clock leaf or port inverter adds 0.25 to 0.35 ns at ss, which keeps every one of them
+  # inside the window. An SRAM port is delayed ahead of its inverter, which drives the macro and its read
+  # registers, so they move together and the read-register rule holds.
+  foreach entry $early_cells {
+    lassign $entry inst earliest
     set input [$inst findITerm A]
-    lassign [sink_range [$inst findITerm Y]] earliest latest
-    if {$earliest >= $early_limit} {
-      continue
-    }
-    if {[lsearch -exact [lmap entry $trunk_nets {[lindex $entry 0] getName}] [[$input getNet] getName]] >= 0} {
-      puts "eco: [$inst getName] is early but hangs on a trunk net, and stays"
-      continue
-    }
-    set count [expr {int(ceil(($nominal - 0.1 - $earliest) / $step))}]
     lassign [$input getAvgXY] found x y
-    for {set index 0} {$index < $count} {incr index} {
-      clock_tree::move_loads [list [list $input $x $y]] \
-        [clock_tree::cell sky130_fd_sc_hd__clkbuf_2 clkdelay_sram [$input getNet] $x $y]
-    }
-    puts [format "eco: %s from %.3f ns, delayed by %d clkbuf_2" [$inst getName] $earliest $count]
+    clock_tree::move_loads [list [list $input $x $y]] \
+      [clock_tree::cell sky130_fd_sc_hd__clkbuf_2 clkdelay_early [$input getNet] $x $y]
+    puts [format "eco: %s from %.3f ns, delayed by a clkbuf_2" [$inst getName] $earliest]
   }
 
   # Repair slew and capacitance, then hold at ff
@@ -302,12 +309,9 @@ puts "eco: $changed new, resized or moved cells, [dict size $nets] nets to route
 global_route -end_incremental -congestion_report_file $report_dir/eco_${stage}_congestion.rpt
 
 # Leave the detailed route of the shift-mode changes to the functional stage
-# A second detailed route over wires that a first ECO had written found area misses on the trunks and broke one
-# (DRT-0206), so both stages share one detailed route. The nets of this stage keep their new guides.
+# Detailed routing is the longest step of an ECO, so both stages share one. The nets of this stage keep their new
+# guides until then.
 if {$stage eq "shift"} {
-  foreach entry $trunk_nets {
-    [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
-  }
   write_db $build_dir/eco_shift.odb
   exit
 }
@@ -322,11 +326,6 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/eco_a
 }
 check_antennas -report_file $report_dir/eco_antennas.txt
 global_connect
-
-# Put the non-default rule back on the trunks, whose wires kept it
-foreach entry $trunk_nets {
-  [lindex $entry 0] setNonDefaultRule [lindex $entry 1]
-}
 
 report_design_area
 write_db $build_dir/eco.odb

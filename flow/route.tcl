@@ -16,21 +16,6 @@ set block [ord::get_db_block]
 
 if {$stage eq "global"} {
 
-  # Route the trunks and the first levels of each tree on double width and spacing
-  # These nets span most of the block, so the wider wire halves their resistance and the spacing their coupling.
-  create_ndr -name clock_trunk -width {met3:met4 0.6} -spacing {met3:met4 0.6}
-  set trunk_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    if {[regexp {^(clkinv_trunk_|clk[12]_(clk_core|pclk)_)} [[[$net getFirstOutput] getInst] getName]]} {
-      $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-      incr trunk_nets
-    }
-  }
-  puts "route: $trunk_nets clock nets on the wide rule"
-
   # Leave room on the lower layers, which carry most pin access
   set_global_routing_layer_adjustment met1 0.45
   set_global_routing_layer_adjustment met2 0.35
