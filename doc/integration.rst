@@ -130,7 +130,7 @@ estimate.
 Measured figures
 ================
 
-The figures below come from run r03 (``make signoff`` at RTL freeze). Figures that involve an SRAM rest on its
+The figures below come from run r05 (``make signoff`` at commit 0210697). Figures that involve an SRAM rest on its
 typical-only timing view and are estimates.
 
 ==================================  ======================  =========================
@@ -138,16 +138,17 @@ Figure                              Value                   Source
 ==================================  ======================  =========================
 Latency L (cycles)                  284, after every reset  testbench workload run
 Standard cells at synthesis         40,366                  synthesis with scan
-Standard-cell area, scan netlist    0.253 mm²               floorplan script
+Standard-cell area, routed          0.293 mm²               sign-off placement
 Die width x height                  2.538 x 1.588 mm        floorplan script
 Starting utilization                44.9%                   floorplan script
-clk_core insertion at ss / ff       3.213 / 1.175 ns        clock report
-Worst setup slack at ss             +0.498 ns               sign-off timing
-Worst hold slack at ff              +0.077 ns               sign-off timing
-Hold buffers, share of cell area    0.83%                   hold-buffer script
-Total power, workload at tt         101.6 mW                sign-off power
+clk_core insertion at ss / ff       3.322 / 1.277 ns        clock report
+clk_core skew at ss / ff            0.570 / 0.249 ns        clock report
+Worst setup slack at ss             +0.436 ns               sign-off timing
+Worst hold slack at ff              +0.049 ns               sign-off timing
+Hold buffers, share of cell area    0.87%                   hold-buffer script
+Total power, workload at tt         101.8 mW                sign-off power
 Static IR drop                      1.1 mV (0.06%)          sign-off IR
 ==================================  ======================  =========================
 
-The block is not signed off. Shift-mode hold, a few slew and capacitance limits and the clk_core skew at ss are
-still open, as the README lists.
+The block is signed off: the sign-off command gives SIGNOFF PASS on this build, and the project's own scripts
+pass on it.

@@ -54,3 +54,21 @@ record of each run that decided something sits beside this table.
      - 0
      - 291,201
      - r03-frozen-signoff.rst
+   * - r04
+     - sign-off after the first ECO (commit bee5f97)
+     - +0.518
+     - 0.00
+     - +0.036
+     - 0
+     - 2
+     - 291,323
+     - r04-eco-trunk-open.rst
+   * - r05
+     - sign-off pass (commit 0210697)
+     - +0.436
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 292,693
+     - r05-signoff-pass.rst
