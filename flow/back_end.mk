@@ -4,16 +4,17 @@ THREADS ?= 8
 HANDOFF := $(BUILD)/handoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 BACK_END_TCL := flow/sram_clocks.tcl flow/report.tcl flow/libraries.tcl $(SETTINGS)
-ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/clock_tree.tcl flow/skew_schedule.tcl $(BACK_END_TCL)
+ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/antennas.tcl flow/clock_tree.tcl flow/skew_schedule.tcl \
+  $(BACK_END_TCL)
 CORNERS := ss tt ff
 
 .PHONY: cts grt route eco final gds handoff clock-report hold-report skew-schedule
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/grt: $(BUILD)/cts.odb flow/route.tcl $(BACK_END_TCL) constraints/func.sdc FORCE
+$(BUILD)/stamps/grt: $(BUILD)/cts.odb flow/route.tcl flow/antennas.tcl $(BACK_END_TCL) constraints/func.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/route: $(BUILD)/grt.odb flow/route.tcl $(BACK_END_TCL) FORCE
+$(BUILD)/stamps/route: $(BUILD)/grt.odb flow/route.tcl flow/antennas.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
 $(BUILD)/stamps/eco_shift: $(BUILD)/route.odb $(ECO_TCL) constraints/shift.sdc FORCE
 	$(stamp)
@@ -51,19 +52,20 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 # globally, and the functional stage routes both stages' changes in detail.
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
-	@mkdir -p $(LOGS) $(BUILD)/eco
-	@for corner in ss ff; do \
-	  EXTRACT_DATABASE=$(BUILD)/route.odb CORNER=$$corner SPEF=$(BUILD)/eco/route_$$corner.spef \
-	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/eco_extract_route_$$corner.log | tail -1 || exit 1; \
-	done
+	$(call eco_extract,route)
 	ECO_STAGE=shift THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
+	$(call eco_extract,eco_shift)
+	ECO_STAGE=func THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+
+# Extract a database of the build at ss and ff, each in a session of its own
+define eco_extract
 	@mkdir -p $(LOGS) $(BUILD)/eco
 	@for corner in ss ff; do \
-	  EXTRACT_DATABASE=$(BUILD)/eco_shift.odb CORNER=$$corner SPEF=$(BUILD)/eco/eco_shift_$$corner.spef \
-	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/eco_extract_eco_shift_$$corner.log | tail -1 || exit 1; \
+	  EXTRACT_DATABASE=$(BUILD)/$(1).odb CORNER=$$corner SPEF=$(BUILD)/eco/$(1)_$$corner.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/eco_extract_$(1)_$$corner.log | tail -1 || exit 1; \
 	done
-	ECO_STAGE=func THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+endef
 
 # Fill, final database, netlist, abstract and SDC copies
 final: $(BUILD)/final.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $project_root/flow/report.tcl
+source $project_root/flow/antennas.tcl
 source $project_root/flow/clock_tree.tcl
 source $project_root/flow/skew_schedule.tcl
 set stage $::env(ECO_STAGE)
@@ -16,7 +17,6 @@ read_sdc [expr {$stage eq "func" ? $sdc_func : $sdc_shift}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # Time the routed database on the parasitics extracted from it
 foreach corner $corners {
@@ -320,11 +320,7 @@ if {$stage eq "shift"} {
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 
 # Repair antennas on the rerouted nets
-for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/eco_antennas.txt] > 0} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $report_dir/eco_antennas.txt
+repair_routed_antennas eco
 global_connect
 
 report_design_area

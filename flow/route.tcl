@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $project_root/flow/report.tcl
+source $project_root/flow/antennas.tcl
 set stage $::env(ROUTE_STAGE)
 read_db $build_dir/[expr {$stage eq "global" ? "cts.odb" : "grt.odb"}]
 source $project_root/flow/libraries.tcl
@@ -12,7 +13,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set block [ord::get_db_block]
 
 if {$stage eq "global"} {
 
@@ -69,13 +69,7 @@ if {$stage eq "global"} {
   detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
   # Repair antennas left after routing, and route the changes
-  # The repair reroutes globally, which stopped on congestion (GRT-0232) once the diodes of global routing were in
-  # place, so it may exceed the capacity here. The detailed route that follows resolves the overflow.
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $report_dir/route_antennas.txt] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
-    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-  }
-  check_antennas -report_file $report_dir/route_antennas.txt
+  repair_routed_antennas route
   global_connect
 
   report_design_area
