@@ -130,7 +130,7 @@ estimate.
 Measured figures
 ================
 
-The figures below come from run r05 (``make signoff`` at commit 0210697). Figures that involve an SRAM rest on its
+The figures below come from run r06 (``make signoff`` at commit f030ddd). Figures that involve an SRAM rest on its
 typical-only timing view and are estimates.
 
 ==================================  ======================  =========================

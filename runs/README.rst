@@ -72,3 +72,12 @@ record of each run that decided something sits beside this table.
      - 0
      - 292,693
      - r05-signoff-pass.rst
+   * - r06
+     - sign-off pass, repeated (commit f030ddd)
+     - +0.436
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 292,693
+     - r06-signoff-repeat.rst

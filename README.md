@@ -12,9 +12,9 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 ## Targets and measured results
 
-Figures come from run r05 (`make signoff` at commit 0210697, record in `runs/r05-signoff-pass.rst`). SRAM
-timing rests on the kit's typical-only views with a 10% derate, so every figure that involves an SRAM is an
-estimate.
+Figures come from run r06 (`make signoff` at commit f030ddd, record in `runs/r06-signoff-repeat.rst`), which
+repeated run r05 figure for figure. SRAM timing rests on the kit's typical-only views with a 10% derate, so every
+figure that involves an SRAM is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -39,8 +39,9 @@ estimate.
 
 ## What is closed and what is open
 
-The block is **signed off**: `signoff run signoff/sdadc_dbe.toml` gives SIGNOFF PASS with 30 checks passed on the
-build of commit 0210697, the lock and record checks included, and `signoff/pending` is empty. The project's own scripts pass on the same build: the scan shift
+The block is **signed off**: `signoff run signoff/sdadc_dbe.toml` gives SIGNOFF PASS on the build of commit
+f030ddd (run r06), with the record check compared against `runs/signoff.csv`, and the lock check passes on the
+same build. `signoff/pending` is empty. The project's own scripts pass on the same build: the scan shift
 simulation of all eight chains, the four-state reset simulation, the clock report (insertion, skew, offsets and
 the read-register rule at ss and ff), the hold-buffer share and the floorplan checks. The RTL and the outline are
 frozen at commit 82280a0 (core 2518.04 x 1566.72 um, die 2538.28 x 1588.48 um, scan-netlist standard-cell area
@@ -55,14 +56,17 @@ incremental router cannot keep a wide non-default rule (run r04).
 Nothing is open. Known weaknesses:
 
 - The skew at ss is 0.570 ns against 0.6 ns, and the ECO gets there by delaying 60 leaves and SRAM ports with a
-  `clkbuf_2` each. The routed tree before the ECO has 0.912 ns of skew at ss.
+  `clkbuf_2` each. The routed tree before the ECO has 0.912 ns of skew at ss. The ECO's thresholds (a gate
+  0.25 ns late with 0.8 ns of its own delay, a 0.55 ns window, one `clkbuf_2` of 0.25 to 0.35 ns) were set from
+  this layout's reports, and a different routing may need them again.
 - The ECO's choices rest on the flow's own extraction, with the kit's rules and cut resistances. Nets that the
   ECO touches are timed without parasitics until the next extraction, so its hold repair is an estimate that
   the sign-off timing then checks.
-- Three mutants survive the bench. One is the scan clock input of the pclk mux, which shows only in scan mode
-  and which the scan shift simulation covers; one is the reset value of the FIR word index, an address offset
-  that no port shows; one makes a stale LMS_STEP transfer register apply after a core reset, which the resend
-  overwrites while every enable is clear.
+- Three mutants survive the bench. One is the scan clock input of the pclk mux, which shows only in scan mode;
+  the bench runs no scan mode, and the scan shift simulation, which clocks the pclk flops through that input,
+  has not been run on the mutant. One is the reset value of the FIR word index, an address offset that no port
+  shows; one makes a stale LMS_STEP transfer register apply after a core reset, which the resend overwrites
+  while every enable is clear.
 - At the minimum reset length the core's wait for a low request and the 4-cycle event-mask tail are redundant,
   so no bench run shows them.
 - The kit's SRAM models print every access, and the bench cannot turn that off. Four-state simulation runs on
