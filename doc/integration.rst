@@ -2,45 +2,53 @@
 sdadc_dbe integration
 =========================
 
-The chip has one ``sdadc_dbe`` for each of its four receive channels. Each
-copy is placed unmodified between its channel's modulator, which abuts the
-west edge, and the baseband FFT block across the channel to the east. APB
-and the resets enter from the north and the scan ports from the south.
-Behaviour at the ports and the register map are specified in *sdadc_dbe
-interface*.
+The chip has one ``sdadc_dbe`` for each of its four receive channels. You
+place each copy unmodified, in R0, with its west edge abutting its channel's
+modulator and its east edge facing the baseband FFT block across a routing
+channel. APB and the resets enter from the north and the scan ports from
+the south. Behaviour at the ports is specified in *sdadc_dbe interface*,
+and the register map is in its section Registers.
 
 
-Ports and edges
-===============
+Placement
+=========
 
-=====  ===================================================  ====  =====  ==================================
-Edge   Ports                                                Pins  Layer  Position
-=====  ===================================================  ====  =====  ==================================
-West   ``clk_core``, ``mod_data``, ``mod_chirp``,           76    met3   about the centreline
-       ``mod_reset``, ``mod_tone``, ``mod_trim_*``
-East   ``bb_data``, ``bb_valid``, ``bb_chirp``              18    met3   about the centreline
-North  ``pclk``, ``presetn``, ``rst_core_n``, APB, ``irq``  89    met2   1.6 to 2.0 mm from the west edge
-South  ``scan_clk``, ``scan_mode``, ``scan_en``,            19    met2   1.6 to 1.7 mm from the west edge
-       ``scan_in``, ``scan_out``
-=====  ===================================================  ====  =====  ==================================
+The block is a rectangle of 2538.28 x 1588.48 um, frozen at RTL freeze,
+with its origin at the lower left corner. Its cells, wells and taps stay
+10.12 um inside the west and east edges and 10.88 um inside the north and
+south edges, so a neighbour can abut any edge without a halo. The abstract
+blocks met1 to met4 over the whole outline, and met5 carries only the
+supply straps, so no chip-level signal may cross the block.
 
-Every port is registered inside the block, so no path runs from one port to
-another. The block's timing views assume these budgets outside it:
+=====  =============================================================  ==============================================
+Edge   Neighbour                                                      What the top must leave free
+=====  =============================================================  ==============================================
+West   The modulator, abutted                                         Nothing. The modulator's met3 pins meet the
+                                                                      block's at the same y, and its met5 supply
+                                                                      straps meet the block's strap ends.
+East   Routing channel to the baseband block                          Access on met3 to the 18 pins, and met5 to
+                                                                      every strap end
+North  APB and reset nets from the MCU subsystem                      Access on met2 between x = 1600 and 2000 um
+South  Scan nets from the tester                                      Access on met2 between x = 1600 and 1700 um
+=====  =============================================================  ==============================================
 
-=====================  ==============  ===============  ===========  =============
-Interface              Clock           External delay   Driver       Load
-=====================  ==============  ===============  ===========  =============
-West inputs            clk_core        5.7 ns           ``buf_2``
-West outputs           clk_core        5.1 ns                        10 fF
-East outputs           clk_core        6.4 ns                        20 fF
-APB inputs             pclk            20 ns            ``buf_2``
-APB outputs            pclk            18 ns                         20 fF
-Scan inputs, outputs   scan_clk        20 ns            ``buf_2``    20 fF
-=====================  ==============  ===============  ===========  =============
+Every pin is a rectangle on the edge, 1 um deep, and is reached from
+outside on its own layer. The table gives the centre of each pin along its
+edge (y on the west and east edges, x on the north and south edges), from
+bit 0 to the highest bit.
+
+.. include:: integration_figures.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+Each signal pin of the abstract carries the gate area (inputs) or diffusion
+area (outputs) that it reaches inside the block, so that the chip's antenna
+check sees the block's side of every net. ``paddr[1:0]`` are not read and
+carry none.
 
 
-Clocks
-======
+Clocks and port budgets
+=======================
 
 ==========  =========  ===================================================
 Clock       Frequency  Source and relation
@@ -50,105 +58,231 @@ pclk        25 MHz     MCU subsystem, asynchronous to clk_core
 scan_clk    20 MHz     Tester, scan shift only
 ==========  =========  ===================================================
 
-External delays are given against clk_core at the block's pin, and the
-clk_core insertion delay inside the block is at most 3.5 ns at ss. All four
-channels take clk_core from one reference, so that their outputs stay on one
+Every port is registered inside the block, so no path runs from one port to
+another. The block was closed against these budgets outside it:
+
+=====================  ==========  ===============  ===========  ======
+Interface              Clock       External delay   Driver       Load
+=====================  ==========  ===============  ===========  ======
+West inputs            clk_core    5.7 ns           ``buf_2``
+West outputs           clk_core    5.1 ns                        10 fF
+East outputs           clk_core    6.4 ns                        20 fF
+APB inputs             pclk        20 ns            ``buf_2``
+APB outputs            pclk        18 ns                         20 fF
+Scan inputs, outputs   scan_clk    20 ns            ``buf_2``    20 fF
+=====================  ==========  ===============  ===========  ======
+
+The clock ports are driven by ``clkbuf_4``. Every minimum external delay
+is 0.
+
+Note that each external delay counts from the clock's arrival at the
+block's registers, not from the clock at the block's pin. The constraints
+take one reference register whose clock arrival is nearest the mean of all
+registers, and count a maximum delay from its late arrival and a minimum
+delay from its early arrival. Counted from the clk_core edge at the
+block's pin, a west input may therefore arrive as late as 5.7 ns after the
+late reference arrival, and must hold until the early reference arrival.
+The table gives these arrivals, measured from the clock at the block's pin,
+together with the mean over all registers and the latest register clock
+pin, in ns.
+
+.. include:: integration_figures.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+The modulator and the baseband block must be clocked so that they meet
+their budgets against the block's registers. With the modulator's launch
+clock at the block's clk_core pin, the modulator gains the reference
+arrival in setup on west inputs and loses it on west outputs, and the same
+holds for the baseband block's capture of the east outputs. All four
+channels take clk_core from one reference, so their outputs stay on one
 time grid.
 
 
-Resets
-======
+Timing models
+=============
 
-==============  ===========================  ============================================
-Reset           Minimum length               Note
-==============  ===========================  ============================================
-``rst_core_n``  3 pclk + 2 clk_core cycles,  clk_core must run whenever it is high
-                145.4 ns
-``presetn``     3 pclk + 2 clk_core cycles,
-                145.4 ns
-==============  ===========================  ============================================
+Each corner and mode has an early and a late model. Read the early model
+with ``read_liberty -min`` and the late one with ``read_liberty -max`` for
+the same corner. The late model serves setup and the early model hold, and
+both carry the block's own 5% on-chip variation and its port arcs at the
+constraints' driver transitions and with no load. The clock insertion arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are as OpenROAD
+writes them and carry no variation. Use the figures of the clock table
+above where the insertion matters.
 
-Both are asynchronous and active low, and either may be released first.
-After either reset the block spends about 1.9 us (2.3 us at most) resending
-its configuration, and APB accesses that need the core wait until it is
-done. The frame phase is set by the first chirp after a core reset, so every
-channel must see the same ``mod_chirp`` words to keep their outputs aligned.
+The models are written from the constraints with every port budget at zero
+and without the drivers' delay, because a timing model counts a driving
+cell's delay into every arc and hides hold misses at the top. OpenROAD's
+``write_timing_model`` also leaves out ``set_timing_derate``, so each arc
+is timed once with the derates and once without, and the difference is
+added to the arc. Arcs that the constraints bound by ``set_max_delay``
+(``rst_core_n``, ``presetn`` and, in the functional mode, ``scan_in``) keep
+OpenROAD's value. Time them at the top as the block does, bounded to 12 ns
+without clock latency.
 
+``make model-check`` reads each corner's models in place of the block, in
+a top that holds only the block and the budgets, drivers and loads of the
+constraints, and compares the worst setup and hold slack of each port group
+with the flat timing of the routed block on its hand-off SPEF. It also
+times the routed block on the stand-alone SDC and compares it with the
+same flat timing. A difference above 30 ps fails. The tolerance covers
+three known effects:
 
-Modulator and baseband
-======================
+* The top moves every budget to the block's clock pin with the figures of
+  one reference register that serves all three corners, while the flat
+  timing picks the register at each corner. The stand-alone SDC, which
+  names that register, moved a slack by up to 11 ps in run r06.
+* The models' checks are single values for each transition, while the flat
+  timing takes each path at its own data and clock transitions. Together
+  with the reference register, this moved a slack by up to 21 ps (scan
+  inputs, setup at ss) in run r06.
+* The top's drivers carry no derate, which is below 3 ps.
 
-The modulator must deliver eight 4-bit two's-complement samples per clk_core
-cycle on ``mod_data``, sample 0 the oldest in bits [3:0], and mark the word
-in which a chirp starts with ``mod_chirp``. Chirp starts should be a
-multiple of 16 cycles apart. It must accept ``mod_reset`` as an active-high
-reset lasting MON_CFG.reset_length cycles (32 after reset), which software
-sets to the modulator's own need, and the four trims as unsigned 10-bit
-codes with midscale 512, which can change in every cycle while the LMS
-runs. During a core reset and in scan mode the block holds ``mod_reset``
-high, ``mod_tone`` at 0 and the trims at 512.
+A model error large enough to matter exceeds it: a lost derate moves the
+slack of every port group by 0.2 to 0.6 ns at ss, and a clock driver
+counted into every arc moves it by about 40 ps at ss.
 
-The baseband block must take one 16-bit sample every 16 clk_core cycles on
-``bb_valid``, since the port has no backpressure. ``bb_chirp`` marks the
-sample aligned with the chirp, a fixed L cycles after the chirp word, in
-every channel and after every reset.
+.. include:: integration_figures.inc
+   :start-after: .. model-start
+   :end-before: .. model-end
 
 
 Power
 =====
 
-The block's supply pins are its met5 straps, ``VDD`` and ``VSS``, which run
-across the whole block. Connect the chip grid to every strap. Signals inside
-the block use met1 to met4, and met4 and met5 carry power, so no chip-level
-signal may be routed over the block.
+The block's supply pins are its horizontal met5 straps, ``VDD`` and
+``VSS``, which alternate across the core. Signals inside the block use met1
+to met4, and met4 carries the block's own straps under met5.
 
-The block's own static IR drop is at most 2% of the supply on each rail,
-measured from its met5 pins. The drop of the chip grid adds to it, so the
-chip's budget must leave the block that share. The six macros draw 42 mW in
-the IR analysis (8 mW for each 512x32 and 5 mW for each 256x32).
+.. include:: integration_figures.inc
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+The straps end 10.12 um inside the west and east edges. Join every strap at
+both ends on met5, across that margin: the modulator's straps meet them at
+the west edge, and the chip grid in the east channel meets them at the east
+edge. The one shortened ``VDD`` strap stops inside the block, so it is fed
+from the west only.
+
+The specification limits the static drop to 2% of 1.80 V (36 mV) on each
+rail, from the chip's supply to the cells, so the block's drop and the chip
+grid's drop add and share that limit. Sign-off measures the block's own drop
+with every strap held at the supply along its whole length. A strap that is
+fed only at its ends drops further along its length, and the table gives
+that drop for a strap with its even share of the rail current, fed at both
+ends and fed at one end. These are estimates from the strap's resistance,
+without the met4 mesh that also carries the current.
+
+.. include:: integration_figures.inc
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+Feed every strap at both ends, and keep the chip grid's drop to the strap
+ends within the share left after the block's own drop and the drop along
+the strap. The macros' power in the analysis comes from their Liberty
+views and is above the specification's figures for IR analysis (8 mW for
+each 512x32 and 5 mW for each 256x32), so the drop is an estimate on the
+safe side.
+
+
+Resets and configuration
+========================
+
+==============  =================================  ============================================
+Reset           Minimum length                     Note
+==============  =================================  ============================================
+``rst_core_n``  3 pclk + 2 clk_core cycles         clk_core must run whenever it is high
+                (145.4 ns)
+``presetn``     3 pclk + 2 clk_core cycles
+                (145.4 ns)
+==============  =================================  ============================================
+
+Both resets are asynchronous and active low, and either may be released
+first. The lengths and what each reset does alone are specified in
+*sdadc_dbe specification*, section Resets. After either reset the block
+resends its whole configuration from the pclk copies to the core, which
+takes about 1.9 us (48 pclk cycles) and at most 2.24 us (56 pclk cycles).
+APB accesses that need the core wait until the resend is done, and the
+order of the resend is given in *sdadc_dbe interface*, section Resend.
+Software does not need to rewrite the configuration after a core reset.
+
+The frame phase is set by the first chirp after a core reset, so every
+channel must see the same ``mod_chirp`` words to keep its outputs aligned.
+The latency from the west port to the east port is 284 clk_core cycles
+after every reset.
+
+
+Scan
+====
+
+Scan shift runs with ``scan_mode`` and ``scan_en`` at 1 and scan_clk at
+20 MHz, and every flop and SRAM port is then clocked by scan_clk through
+the clock muxes at the clk_core and pclk roots. Keep ``scan_mode`` at 0 in
+functional operation. While it is 1, ``mod_reset`` is held high and the
+tone and trims at their reset values, so shift activity never reaches the
+modulator.
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. A full load takes as
+many shift cycles as the longest chain has flops, so the tester shifts a
+filler bit first into each shorter chain.
+
+.. include:: integration_figures.inc
+   :start-after: .. scan-start
+   :end-before: .. scan-end
+
+Chain 5 starts with the pclk flops and passes to the clk_core tree through
+the block's only lockup latch (``sky130_fd_sc_hd__dlxtn``), which adds no
+shift cycle. The full order of every chain is in the scan chain list of
+the hand-off views.
 
 
 Hand-off views
 ==============
 
-========  ========================================================
-View      Content
-========  ========================================================
-GDS       Routed layout of the block
-LEF       Abstract with pins, obstructions and the met5 supply pins
-Liberty   Timing model of the ports at ss and ff
-Netlist   Verilog of the routed block, with scan
-SPEF      Parasitics extracted from the routed layout
-SDC       Constraints of the ``func`` and ``shift`` modes
-========  ========================================================
+Every view is built by the Makefile from a clean checkout. Paths are under
+``build/sdadc_dbe``.
 
-Every view is built by the Makefile from a clean checkout. The SRAM macros
-ship typical Liberty only, so every timing figure that rests on them is an
-estimate.
+==========================  ==============================================  ===================  ==========================================
+View                        Path                                            Make target          Content
+==========================  ==============================================  ===================  ==========================================
+GDS                         ``final.gds``                                   ``make gds``         Routed layout with cells and macros
+LEF                         ``handoff/sdadc_dbe.lef``                       ``make handoff``     Abstract with pins, antenna areas,
+                                                                                                 obstructions on met1 to met4 and the met5
+                                                                                                 supply pins
+Liberty, functional         ``handoff/sdadc_dbe_CORNER_SIDE.lib``           ``make handoff``     Port arcs and clock insertion at ss, tt
+                                                                                                 and ff, early and late
+Liberty, scan shift         ``handoff/sdadc_dbe_shift_CORNER_SIDE.lib``     ``make handoff``     The same in the shift mode
+Netlist                     ``handoff/sdadc_dbe.v``                         ``make final``       Verilog of the routed block, with scan
+Netlist with supplies       ``handoff/sdadc_dbe_power.v``                   ``make final``       The same with ``VDD`` and ``VSS``, for
+                                                                                                 chip-level LVS
+SPEF                        ``handoff/sdadc_dbe_CORNER.spef``               ``make handoff``     Parasitics at ss, tt and ff
+SDC                         ``handoff/sdadc_dbe_func.sdc``,                 ``make handoff``     Stand-alone constraints of each mode
+                            ``handoff/sdadc_dbe_shift.sdc``
+Clock reference figures     ``handoff/clock_reference_MODE.tsv``            ``make handoff``     The figures of the clock table
+Scan chain list             ``scan_chains.txt``                             ``make scan``        Every chain in shift order
+==========================  ==============================================  ===================  ==========================================
+
+The stand-alone SDC files are generated from the block's constraints by
+``flow/handoff_sdc.tcl`` and source no other file. Each names its
+reference registers by ``-reference_pin`` and lists, in a comment, their
+arrivals from the clock pin at every corner. Every exception keeps its
+comment. The abstract is checked by ``make abstract-check``, which fails on
+a wrong size, a pin off its edge or layer, a missing obstruction or a
+missing supply strap. The SRAM macros ship typical Liberty only, so every
+timing figure that rests on them is an estimate.
 
 
-Measured figures
-================
+Renewing the figures
+====================
 
-The figures below come from run r06 (``make signoff`` at commit f030ddd). Figures that involve an SRAM rest on its
-typical-only timing view and are estimates.
+The tables of this note are generated from the build, and the ones in the
+repository come from the build of run r06, whose hand-off views were written
+again by the scripts above from its final database. ``make signoff`` runs
+the model check, so after the release run you renew the tables with::
 
-==================================  ======================  =========================
-Figure                              Value                   Source
-==================================  ======================  =========================
-Latency L (cycles)                  284, after every reset  testbench workload run
-Standard cells at synthesis         40,366                  synthesis with scan
-Standard-cell area, routed          0.293 mm²               sign-off placement
-Die width x height                  2.538 x 1.588 mm        floorplan script
-Starting utilization                44.9%                   floorplan script
-clk_core insertion at ss / ff       3.322 / 1.277 ns        clock report
-clk_core skew at ss / ff            0.570 / 0.249 ns        clock report
-Worst setup slack at ss             +0.436 ns               sign-off timing
-Worst hold slack at ff              +0.049 ns               sign-off timing
-Hold buffers, share of cell area    0.87%                   hold-buffer script
-Total power, workload at tt         101.8 mW                sign-off power
-Static IR drop                      1.1 mV (0.06%)          sign-off IR
-==================================  ======================  =========================
+   make integration-figures RUN=rNN
 
-The block is signed off: the sign-off command gives SIGNOFF PASS on this build, and the project's own scripts
-pass on it.
+``make integration-figures`` reads the hand-off views, the model check and
+the last sign-off report, and writes ``doc/integration_figures.inc``.
+Commit it with the run.

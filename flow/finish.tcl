@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $project_root/flow/report.tcl
 source $project_root/flow/extract.tcl
+source $project_root/flow/timing_model.tcl
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
@@ -18,42 +19,57 @@ if {![info exists ::env(CORNER)]} {
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
 
-  # Write the netlist without fill, and the abstract
+  # Write the netlist without fill, and one with supply pins for chip-level LVS
   write_verilog -remove_cells $fill_cells $handoff_dir/$design.v
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-  foreach sdc [list $sdc_func $sdc_shift] {
-    file copy -force $sdc $handoff_dir/${design}_[file tail $sdc]
-  }
-  puts "finish: wrote final.odb, final.def, netlist, abstract and SDC copies"
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${design}_power.v
+  puts "finish: wrote final.odb, final.def and both netlists"
 
 } else {
 
   # Load one corner only, because a timing model written with several corners loaded mixes their delays
   set corner $::env(CORNER)
+  set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
   read_db $build_dir/final.odb
   set corners [list $corner]
   source $project_root/flow/libraries.tcl
   set ::clock_tree_built 1
 
-  # Read the constraints without the input drivers
-  # A timing model counts the driver of the clock port into every arc, which flatters hold at the top.
-  set channel [open $sdc_func]
-  set text [regsub -all -line {^set_driving_cell .*$} [read $channel] ""]
+  # Extract the corner's parasitics in the functional session, and time with them
+  # The shift session reads the same SPEF, so it must run after the functional one.
+  set spef $handoff_dir/${design}_$corner.spef
+  if {$mode eq "func"} {
+    extract_corner $corner $spef
+  }
+  read_spef $spef
+
+  # Read the mode's constraints without loads or uncertainty, and with every port budget at zero
+  # A timing model adds the output load to every entry of its tables. With zero budgets against the clock edge,
+  # each port's slack gives its arc.
+  set channel [open [set sdc_$mode]]
+  set text [read $channel]
   close $channel
-  set channel [open $build_dir/handoff_constraints.sdc w]
+  regsub -all -line {^(set_load|set_clock_uncertainty|source) .*$} $text "" text
+  regsub -all -line {^set (\w+) \[at_mean_arrival (\w+)\]$} $text {set \1 [list -clock \2]} text
+  regsub -all -line {^(set_(input|output)_delay \{\*\}\$\w+ -m(ax|in)) [0-9.]+ } $text {\1 0.0 } text
+  set model_sdc $handoff_dir/model_${mode}_$corner.sdc
+  set channel [open $model_sdc w]
   puts $channel $text
   close $channel
-  read_sdc $build_dir/handoff_constraints.sdc
+  read_sdc $model_sdc
+  file delete $model_sdc
 
-  # Extract the corner's parasitics, and time with them
-  extract_corner $corner $handoff_dir/${design}_$corner.spef
-  read_spef $handoff_dir/${design}_$corner.spef
+  # Keep the drivers' transitions without their delay, which a timing model would count into every arc
+  drivers_to_transitions
 
-  # Report the corner and write its model
-  report_file $report_dir/final_timing_$corner.txt {
-    report_slack "final, $corner, no input drivers" [list $corner max $corner min]
+  # Report the corner and write the mode's early and late models
+  set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+  report_file $report_dir/final_timing_$suffix.txt {
+    report_slack "final, $mode, $corner, zero budgets and no input drivers" [list $corner max $corner min]
     report_checks -path_delay [expr {$corner eq "ff" ? "min" : "max"}] -group_path_count 5 -format full_clock_expanded
   }
-  write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
-  puts "finish: wrote the $corner SPEF and timing model"
+  set model $handoff_dir/${design}_$suffix.lib
+  write_timing_model -library_name ${design}_$suffix -cell_name $design $model
+  write_derated_models $model $handoff_dir/${design}_${suffix}_early.lib $handoff_dir/${design}_${suffix}_late.lib
+  file delete $model
+  puts "finish: wrote the $mode early and late timing models at $corner"
 }
