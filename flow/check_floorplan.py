@@ -119,7 +119,13 @@ rows_in_halo = [row.getName() for row in block.getRows() if any(overlaps(row.get
 report(not rows_in_halo, "rows around macros", f"{len(rows_in_halo)} rows reach into a halo")
 row_origins = {row.getOrigin()[1] for row in block.getRows()}
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
-legal = all(inst.getLocation()[1] in row_origins for inst in cells)
+off_row = [inst.getName() for inst in cells if inst.getLocation()[1] not in row_origins]
+legal = not off_row
+
+# Hold every cell of a routed database to the rows, because the keep-outs are judged on legal cells alone
+routed = any(net.getWire() is not None for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND"))
+if routed:
+    report(legal, "legal cells", f"{len(off_row)} of {len(cells)} cells off the rows" + (f", first {off_row[0]}" if off_row else ""))
 if legal:
     intruders = [inst.getName() for inst in cells if any(overlaps(inst.getBBox(), zone) for zone in zones)]
     report(not intruders, "macro keep-outs", f"{len(intruders)} cells within {um(halo):.1f} um of a macro"
