@@ -125,6 +125,18 @@ function-test:
 early: $(BUILD)/scan.odb
 	$(SIGNOFF) --early $(BUILD)/scan.odb --out build/signoff/early
 
+# Prove that a FIR word-index reset value of 8 changes no FIR output, and see the unchanged copy fail
+FORMAL := build/formal
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL)/offset $(FORMAL)/unchanged
+	sed -e 's/^module fir_decim$$/module fir_decim_offset/' -e "s/word_index <= '0;/word_index <= 8'd8;/" \
+	  rtl/fir_decim.sv > $(FORMAL)/offset/fir_decim_offset.sv
+	sed -e 's/^module fir_decim$$/module fir_decim_offset/' rtl/fir_decim.sv > $(FORMAL)/unchanged/fir_decim_offset.sv
+	grep -q "^module fir_decim_offset$$" $(FORMAL)/unchanged/fir_decim_offset.sv
+	grep -q "word_index <= 8'd8;" $(FORMAL)/offset/fir_decim_offset.sv
+	sby -f --prefix $(FORMAL)/fir_word_offset tests/formal/fir_word_offset.sby offset unchanged
+
 clean:
 	rm -rf $(BUILD)
 
@@ -146,7 +158,8 @@ floorplan-check: $(BUILD)/final.odb
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in scan-sim reset-sim clock-report hold-report floorplan-check; do \
+	for check in scan-sim reset-sim clock-report hold-report path-report trunk-current floorplan-check \
+	    abstract-check model-check; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

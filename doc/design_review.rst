@@ -167,9 +167,11 @@ check that covers it.
        reset. In that window the pclk comparison register follows the
        synchronized toggle.
      - Bench run ``monitor``, each reset alone with IRQ_STATUS checked. At
-       the minimum reset length the toggle reset reaches pclk while the
-       core is still seen in reset, so no legal stimulus exercises the
-       4-cycle tail on its own.
+       every allowed reset length the toggle reset reaches pclk while the
+       core is still seen in reset, so the 4-cycle tail acts only on a real
+       event. The same run sends a second chirp 5 cycles after a core reset
+       ends and checks that its re-phase, which reaches pclk inside the
+       tail, is lost while the frame takes the new phase.
    * - S4
      - high
      - The spine reaches the east taps about 2.7 ns after the pin, so port
