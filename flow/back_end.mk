@@ -8,7 +8,8 @@ ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/antennas.tcl 
   $(BACK_END_TCL)
 CORNERS := ss tt ff
 
-.PHONY: cts grt route eco final gds handoff clock-report hold-report skew-schedule
+.PHONY: cts grt route eco final gds handoff clock-report hold-report skew-schedule abstract-check model-check \
+  integration-figures
 
 $(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
@@ -31,15 +32,20 @@ $(BUILD)/cts.odb: $(BUILD)/stamps/cts
 	THREADS=$(THREADS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 	CTS_STAGE=shift THREADS=$(THREADS) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts_shift.log
 	@for corner in ss ff; do \
-	  CORNER=$$corner CLOCK_DATABASE=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/cts_clock_$$corner.log \
-	    || echo "cts: clock report at $$corner has misses"; \
+	  CORNER=$$corner CLOCK_STAGE=cts CLOCK_DATABASE=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(LOGS)/cts_clock_$$corner.log || echo "cts: clock report at $$corner has misses"; \
 	done
 
 # Global routing with repair and antenna diodes
 grt: $(BUILD)/grt.odb
 $(BUILD)/grt.odb: $(BUILD)/stamps/grt
 	@mkdir -p $(LOGS)
+	ROUTE_STAGE=balance THREADS=$(THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/grt_balance.log
 	ROUTE_STAGE=global THREADS=$(THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/grt.log
+	@for corner in ss ff; do \
+	  CORNER=$$corner CLOCK_STAGE=grt GLOBAL_ROUTE=1 CLOCK_DATABASE=$@ $(OPENROAD) flow/clock_report.tcl 2>&1 \
+	    | tee $(LOGS)/grt_clock_$$corner.log || echo "grt: clock report at $$corner has misses"; \
+	done
 
 # Detailed routing
 route: $(BUILD)/route.odb
@@ -53,6 +59,11 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
 	$(call eco_extract,route)
+	@for corner in ss ff; do \
+	  CORNER=$$corner CLOCK_STAGE=route SPEF=$(BUILD)/eco/route_$$corner.spef CLOCK_DATABASE=$(BUILD)/route.odb \
+	    $(OPENROAD) flow/clock_report.tcl 2>&1 | tee $(LOGS)/route_clock_$$corner.log \
+	    || echo "route: clock report at $$corner has misses"; \
+	done
 	ECO_STAGE=shift THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_shift.log
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(call eco_extract,eco_shift)
@@ -82,11 +93,50 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py
 	  --gds $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),--gds $(SRAM_ROOT)/gds/$(macro).gds) \
 	  --top $(DESIGN) --output $@ 2>&1 | tee $(LOGS)/gds.log
 
-# Timing model and SPEF of each corner, one session a corner
-handoff: $(BUILD)/final.gds $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final.odb flow/finish.tcl
+# Hand-off views, each listed in the integration notes
+MODELS := $(foreach corner,$(CORNERS),$(foreach side,early late,\
+  $(HANDOFF)/$(DESIGN)_$(corner)_$(side).lib $(HANDOFF)/$(DESIGN)_shift_$(corner)_$(side).lib))
+handoff: $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v $(MODELS) \
+  $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_power.v: $(BUILD)/final.odb ;
+
+# Abstract with supply and antenna figures, then its check
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/abstract.py flow/check_abstract.py
+	$(OPENROAD) -python flow/abstract.py --database $(BUILD)/final.odb --output $@ 2>&1 | tee $(LOGS)/abstract.log
+	$(OPENROAD) -python flow/check_abstract.py --lef $@ --database $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_abstract.log
+
+# Early and late timing models and the SPEF of each corner, one session a corner and mode
+# The shift models read the SPEF that the functional session of their corner extracts.
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_shift_$(corner)_late.lib): $(HANDOFF)/$(DESIGN)_shift_%_late.lib: \
+  $(HANDOFF)/$(DESIGN)_%_late.lib flow/finish.tcl flow/timing_model.tcl constraints/shift.sdc
+	CORNER=$* MODE=shift $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish_shift_$*.log
+$(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner)_late.lib): $(HANDOFF)/$(DESIGN)_%_late.lib: \
+  $(BUILD)/final.odb flow/finish.tcl flow/timing_model.tcl flow/extract.tcl constraints/func.sdc
 	CORNER=$* $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish_$*.log
-$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%.lib ;
+$(HANDOFF)/$(DESIGN)_%_early.lib: $(HANDOFF)/$(DESIGN)_%_late.lib ;
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%_late.lib ;
+
+# Stand-alone constraints of each mode and the clock reference figures, on all three corners' SPEF
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+	MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+$(HANDOFF)/clock_reference_%.tsv: $(HANDOFF)/$(DESIGN)_%.sdc ;
+
+# Abstract check on the hand-off LEF
+abstract-check:
+	$(OPENROAD) -python flow/check_abstract.py --lef $(HANDOFF)/$(DESIGN).lef --database $(BUILD)/final.odb 2>&1 \
+	  | tee $(LOGS)/check_abstract.log
+
+# Timing models against the flat block, per port group, mode and corner
+model-check:
+	@mkdir -p $(LOGS)
+	$(PYTHON) flow/model_check.py --handoff $(HANDOFF) --work build/model_check 2>&1 | tee $(LOGS)/model_check.log
+
+# Figures of the integration notes, from the hand-off views, the model check and the last sign-off run
+# RUN names the run that built them, as in runs/.
+integration-figures:
+	$(PYTHON) flow/integration_figures.py --build $(BUILD) --model-check build/model_check/model_check.tsv \
+	  --signoff build/signoff/$(DESIGN)/report.json --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --run $(RUN) --output doc/integration_figures.inc
 
 # Clock targets on the final database: insertion, skew, offsets and the read-register rule
 clock-report: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
@@ -97,9 +147,29 @@ clock-report: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
 
 # Hold-buffer share of the standard-cell area
 hold-report: $(BUILD)/final.odb
-	$(OPENROAD) -python flow/hold_report.py $(BUILD)/final.odb 2>&1 | tee $(LOGS)/hold_report.log
+	$(OPENROAD) -python flow/hold_report.py $(BUILD)/final.odb $(BUILD)/reports/hold.tsv 2>&1 | tee $(LOGS)/hold_report.log
 
-# Skew schedule document, from the figures of the last clock report at each corner
-skew-schedule:
+# Five worst paths of each mode, SRAM slacks and clock balance cells, at ss and ff
+.PHONY: path-report trunk-current
+path-report: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
+	@mkdir -p $(LOGS)
+	@rm -f $(BUILD)/reports/paths.tsv $(BUILD)/reports/clock_delays.tsv
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  MODE=$$mode CORNER=$$corner THREADS=2 $(OPENROAD) flow/path_report.tcl 2>&1 \
+	    | tee $(LOGS)/path_report_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Current density of the clock trunks against the kit's rules
+# TRUNK_TABLE=doc/clock_trunk_current.inc renews the table of the specification.
+TRUNK_TABLE ?=
+trunk-current: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
+	@mkdir -p $(LOGS)
+	TRUNK_TABLE=$(TRUNK_TABLE) THREADS=2 $(OPENROAD) flow/trunk_current.tcl 2>&1 | tee $(LOGS)/trunk_current.log
+
+# Skew schedule document, from the last clock, path and hold-buffer reports
+# The inputs have no rule here, so a missing one stops the target: run clock-report, path-report and hold-report.
+SKEW_INPUTS := $(addprefix $(BUILD)/reports/,clock_ss.tsv clock_ff.tsv paths.tsv clock_delays.tsv hold.tsv)
+skew-schedule: $(SKEW_INPUTS)
 	$(PYTHON) flow/skew_schedule.py --slow $(BUILD)/reports/clock_ss.tsv --fast $(BUILD)/reports/clock_ff.tsv \
+	  --paths $(BUILD)/reports/paths.tsv --delays $(BUILD)/reports/clock_delays.tsv --hold $(BUILD)/reports/hold.tsv \
 	  --output doc/skew_schedule.rst

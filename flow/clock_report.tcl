@@ -21,6 +21,10 @@ set routed [expr {[llength [lsearch -all -not -exact [lmap net [$block getNets] 
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   puts "clock_report: parasitics from $::env(SPEF)"
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -global_routing
+  puts "clock_report: parasitics estimated from the global route"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
@@ -141,7 +145,8 @@ foreach entry $::skew_schedule {
   lappend results [list $name paths $paths]
 }
 lappend results [list database path [file normalize $database]]
-set channel [open $report_dir/clock_$corner.tsv w]
+set stage_label [expr {[info exists ::env(CLOCK_STAGE)] ? "$::env(CLOCK_STAGE)_" : ""}]
+set channel [open $report_dir/clock_$stage_label$corner.tsv w]
 foreach result $results {
   puts $channel [join $result \t]
 }

@@ -113,14 +113,14 @@ proc clock_tree::branch {input sinks level depth label polarity} {
   if {$level == $depth} {
     set master [expr {$polarity > 0 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkinv_16"}]
     foreach cluster [clusters $sinks $group_span $branch_leaf_size] {
-      lassign [centroid $cluster] x y
+      lassign [clear_of_macros {*}[centroid $cluster] $cluster] x y
       set output [cell $master clkleaf_$label $input $x $y]
       move_loads $cluster $output
       lappend leaves [list [[$output getFirstOutput] getInst] $polarity]
     }
     return
   }
-  lassign [centroid $sinks] x y
+  lassign [clear_of_macros {*}[centroid $sinks] $sinks] x y
   set output [cell [lindex $node_cells end] clk${level}_$label $input $x $y]
   set polarity [expr {-$polarity}]
   lappend nodes [list [[$output getFirstOutput] getInst] $output $level $polarity]
@@ -131,6 +131,44 @@ proc clock_tree::branch {input sinks level depth label polarity} {
       }
     }
   }
+}
+
+# Move a point that falls on a macro to the side of the macro that is closest to the sinks in all
+# A node whose sinks lie around a macro landed on its far edge after legalization, and its wires then ran round
+# the macro. The global router saw them cross it, and the detailed route made the branch 0.3 ns later.
+proc clock_tree::clear_of_macros {x y sinks} {
+  set block [ord::get_db_block]
+  set clearance [expr {int(($::macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $clearance}]
+    set y_min [expr {[$box yMin] - $clearance}]
+    set x_max [expr {[$box xMax] + $clearance}]
+    set y_max [expr {[$box yMax] + $clearance}]
+    if {$x <= $x_min || $x >= $x_max || $y <= $y_min || $y >= $y_max} {
+      continue
+    }
+    # Leave room for the cell, whose origin is its lower left corner
+    set dbu [$block getDbUnitsPerMicron]
+    set left [expr {$x_min - 15 * $dbu}]
+    set below [expr {$y_min - 3 * $dbu}]
+    set best {}
+    foreach point [list [list $left $y] [list $x_max $y] [list $x $below] [list $x $y_max]] {
+      lassign $point px py
+      set distance 0
+      foreach sink $sinks {
+        incr distance [expr {abs([lindex $sink 1] - $px) + abs([lindex $sink 2] - $py)}]
+      }
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $point $distance]
+      }
+    }
+    return [lindex $best 0]
+  }
+  return [list $x $y]
 }
 
 # Return the half perimeter of the box of a list of {item x y}, in um
@@ -371,4 +409,134 @@ proc clock_tree::prune {} {
   }
   set nodes $kept
   return $removed
+}
+
+# Return the earliest and latest clock arrival below a tree cell's output
+proc clock_tree::sink_range {iterm} {
+  set times [lmap sink [sinks [$iterm getNet]] {arrival $sink}]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Bring the clk_core clock pins outside the schedule into a window, on the parasitics loaded now
+# Every choice is made before the first change, because a change drops the parasitics of the nets it touches. A
+# late clock gate that is heavily loaded gets a clkbuf_16 beside its output. The latest flop elsewhere then ends
+# the window, unless an end is given, and every leaf and SRAM port whose sinks all arrive before its start gets a
+# clkbuf_2 ahead of its input. The new cells are named after the stage. Returns the number of cells added and
+# the end of the window.
+proc clock_tree::balance {window stage {window_end ""}} {
+  set block [ord::get_db_block]
+  set scheduled [concat {*}[lmap entry $::skew_schedule {lindex $entry 2}]]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+    if {[llength [lmap pattern $scheduled {expr {[string match $pattern $name] ? 1 : [continue]}}]] == 0} {
+      lappend arrivals [list $name [get_property $pin arrival_max_rise]]
+    }
+  }
+  set times [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
+  set nominal [lindex $times [expr {[llength $times] / 2}]]
+
+  # Find the late gates that drive a long, heavy net
+  # A gate that drives its leaves over a millimetre of wire takes about 1 ns at ss for its rising edge. A lightly
+  # loaded gate only gets later with a buffer, so a gate qualifies by its own delay.
+  set late_gates {}
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    lassign [sink_range $output] earliest latest
+    set gate_delay [expr {[arrival $output] - [arrival [$inst findITerm CLK]]}]
+    if {$latest > $nominal + 0.25 && $gate_delay > 0.8} {
+      lappend late_gates [list $inst $gate_delay $latest]
+      foreach sink [sinks [$output getNet]] {
+        dict set gated [[$sink getInst] getName] 1
+      }
+    }
+  }
+
+  # Find the leaves and SRAM ports before the window
+  # A cell qualifies only if its latest sink stays inside the window after the pad's longest delay, because a pad
+  # that overshoots the window end sets a new one.
+  set pad_delay 0.35
+  if {$window_end eq ""} {
+    set window_end [tcl::mathfunc::max {*}[lmap entry $arrivals {
+      expr {[dict exists $gated [lindex $entry 0]] ? [continue] : [lindex $entry 1]}
+    }]]
+  }
+  set window_start [expr {$window_end - $window}]
+  set early_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkinv_sram_* $name] ||
+        ([string match clkleaf_* $name] && ![string match clkleaf_sram_* $name])} {
+      lassign [sink_range [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]] earliest latest
+      if {$earliest < $window_start && $latest + $pad_delay <= $window_end} {
+        lappend early_cells [list $inst $earliest]
+      }
+    }
+  }
+  puts [format "clock_tree: clk_core nominal %.3f ns, spread %.3f to %.3f ns, window %.3f to %.3f ns" $nominal \
+    [lindex $times 0] [lindex $times end] $window_start $window_end]
+  puts [format "clock_tree: %d late gates, %d early leaves and SRAM ports" [llength $late_gates] [llength $early_cells]]
+
+  # Buffer each late gate
+  foreach entry $late_gates {
+    lassign $entry inst gate_delay latest
+    set output [$inst findITerm GCLK]
+    lassign [$output getAvgXY] found x y
+    set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    set loads [loads [$output getNet]]
+    move_loads $loads [cell sky130_fd_sc_hd__clkbuf_16 clkdrive_${stage}_$label [$output getNet] $x $y]
+    puts [format "clock_tree: %s takes %.3f ns and drives %d leaves up to %.3f ns, now through a clkbuf_16" \
+      [$inst getName] $gate_delay [llength $loads] $latest]
+  }
+
+  # Delay each early leaf and SRAM port
+  # A clkbuf_2 ahead of a clock leaf or port inverter adds 0.25 to 0.35 ns at ss. An SRAM port is delayed ahead of
+  # its inverter, which drives the macro and its read registers, so they move together and the read-register
+  # rule holds.
+  foreach entry $early_cells {
+    lassign $entry inst earliest
+    set input [$inst findITerm A]
+    lassign [$input getAvgXY] found x y
+    move_loads [list [list $input $x $y]] [cell sky130_fd_sc_hd__clkbuf_2 clkpad_$stage [$input getNet] $x $y]
+    puts [format "clock_tree: %s from %.3f ns, delayed by a clkbuf_2" [$inst getName] $earliest]
+  }
+  return [list [expr {[llength $late_gates] + [llength $early_cells]}] $window_end]
+}
+
+# Give every node whose net is heavier than a limit, in pF, a twin beside it that takes half of its loads
+# A clkinv_16 with a fast edge into half a picofarad puts more RMS current through its met1 and met2 pin access
+# than the kit allows for a 0.14 um wire. Two inverters in parallel each charge half the net. Returns the count.
+proc clock_tree::split_heavy {limit} {
+  variable nodes
+  variable wire_cap_per_um
+  set twins {}
+  foreach node $nodes {
+    lassign $node inst net level polarity
+    set sinks [loads $net]
+    if {$level == 0 || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set load [expr {[span [concat $sinks [list [list driver $x $y]]]] * $wire_cap_per_um}]
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      set load [expr {$load + [input_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]]}]
+    }
+    if {$load <= $limit} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set prefix [regsub {_\d+$} [$inst getName] {}]
+    set twin_net [cell [[$inst getMaster] getName] $prefix [[$inst findITerm A] getNet] $x $y]
+    move_loads [lindex [split $sinks] 1] $twin_net
+    lappend twins [list [[$twin_net getFirstOutput] getInst] $twin_net $level $polarity]
+    puts [format "clock_tree: %s carries %.3f pF, half of its %d loads moved to a twin" [$inst getName] $load \
+      [llength $sinks]]
+  }
+  lappend nodes {*}$twins
+  return [llength $twins]
 }

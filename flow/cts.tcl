@@ -126,6 +126,7 @@ if {$stage eq "tree"} {
     set clock_tree::nodes {}
     set clock_tree::leaves {}
     clock_tree::build [dict get $tree_roots $clock] $clock
+    clock_tree::split_heavy 0.3
     set candidates {}
     foreach node $clock_tree::nodes {
       if {[lindex $node 2] >= 2} {

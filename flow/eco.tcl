@@ -112,92 +112,9 @@ proc repair_electrical {} {
 
 if {$stage eq "func"} {
 
-  # Measure the clk_core clock pins outside the schedule
-  set scheduled [concat {*}[lmap entry $skew_schedule {lindex $entry 2}]]
-  set arrivals {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set name [[[sta::sta_to_db_pin $pin] getInst] getName]
-    if {[llength [lmap pattern $scheduled {expr {[string match $pattern $name] ? 1 : [continue]}}]] == 0} {
-      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
-    }
-  }
-  set times [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
-  set nominal [lindex $times [expr {[llength $times] / 2}]]
-  puts [format "eco: clk_core nominal %.3f ns, earliest %.3f ns, latest %.3f ns at ss" $nominal \
-    [lindex $times 0] [lindex $times end]]
-
-  # Return the earliest and latest clock arrival below a tree cell's output
-  proc sink_range {iterm} {
-    set times [lmap sink [clock_tree::sinks [$iterm getNet]] {clock_tree::arrival $sink}]
-    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-
-  # Choose the clock cells to change, all on the extracted arrivals
-  # Each change drops the parasitics of the nets it touches, so every choice is made before the first change. A
-  # late clock gate that is heavily loaded gets a buffer, and the latest flop elsewhere then sets a window of
-  # 0.55 ns. Every leaf and SRAM port that arrives before the window is delayed into it.
-  set late_gates {}
-  set gated_pins {}
-  foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm GCLK]
-    lassign [sink_range $output] earliest latest
-    set gate_delay [expr {[clock_tree::arrival $output] - [clock_tree::arrival [$inst findITerm CLK]]}]
-    if {$latest > $nominal + 0.25 && $gate_delay > 0.8} {
-      lappend late_gates [list $inst $gate_delay $latest]
-      foreach sink [clock_tree::sinks [$output getNet]] {
-        dict set gated_pins [[$sink getInst] getName] 1
-      }
-    }
-  }
-  set window_end [tcl::mathfunc::max {*}[lmap entry $arrivals {
-    expr {[dict exists $gated_pins [[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getName]] ? [continue] :
-      [lindex $entry 1]}
-  }]]
-  set window_start [expr {$window_end - 0.55}]
-  set early_cells {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match clkinv_sram_* $name] ||
-        ([string match clkleaf_* $name] && ![string match clkleaf_sram_* $name])} {
-      lassign [sink_range [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]] earliest latest
-      if {$earliest < $window_start} {
-        lappend early_cells [list $inst $earliest]
-      }
-    }
-  }
-  puts [format "eco: clk_core window %.3f to %.3f ns at ss, %d late gates, %d early leaves and SRAM ports" \
-    $window_start $window_end [llength $late_gates] [llength $early_cells]]
-
-  # Give each late and heavily loaded clock gate a clkbuf_16 beside its output
-  # A gate that drives its leaves over a millimetre of wire takes about 1 ns at ss for its rising edge. The
-  # buffer takes that load, so the gate and its leaves both see a sharp edge. A lightly loaded gate only gets
-  # later with the buffer, so a gate qualifies by its own delay.
-  foreach entry $late_gates {
-    lassign $entry inst gate_delay latest
-    set output [$inst findITerm GCLK]
-    lassign [$output getAvgXY] found x y
-    set label [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-    set loads [clock_tree::loads [$output getNet]]
-    clock_tree::move_loads $loads [clock_tree::cell sky130_fd_sc_hd__clkbuf_16 clkdrive_$label [$output getNet] $x $y]
-    puts [format "eco: %s takes %.3f ns and drives %d leaves up to %.3f ns, now through a clkbuf_16" \
-      [$inst getName] $gate_delay [llength $loads] $latest]
-  }
-
-  # Delay each early leaf and each early SRAM port by a clkbuf_2 ahead of its input
-  # A clkbuf_2 ahead of a clock leaf or port inverter adds 0.25 to 0.35 ns at ss, which keeps every one of them
-  # inside the window. An SRAM port is delayed ahead of its inverter, which drives the macro and its read
-  # registers, so they move together and the read-register rule holds.
-  foreach entry $early_cells {
-    lassign $entry inst earliest
-    set input [$inst findITerm A]
-    lassign [$input getAvgXY] found x y
-    clock_tree::move_loads [list [list $input $x $y]] \
-      [clock_tree::cell sky130_fd_sc_hd__clkbuf_2 clkdelay_early [$input getNet] $x $y]
-    puts [format "eco: %s from %.3f ns, delayed by a clkbuf_2" [$inst getName] $earliest]
-  }
+  # Trim the clk_core tree into a window of 0.45 ns on the extracted arrivals
+  # The window leaves 0.15 ns of the skew limit for the ECO's own changes and for later metal changes.
+  clock_tree::balance 0.45 eco
 
   # Repair slew and capacitance, then hold at ff
   repair_electrical

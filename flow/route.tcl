@@ -3,8 +3,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $project_root/flow/report.tcl
 source $project_root/flow/antennas.tcl
+source $project_root/flow/clock_tree.tcl
+source $project_root/flow/skew_schedule.tcl
 set stage $::env(ROUTE_STAGE)
-read_db $build_dir/[expr {$stage eq "global" ? "cts.odb" : "grt.odb"}]
+read_db $build_dir/[dict get {balance cts.odb global balance.odb detailed grt.odb} $stage]
 source $project_root/flow/libraries.tcl
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
@@ -14,13 +16,42 @@ read_sdc $sdc_func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-if {$stage eq "global"} {
+# Leave room on the lower layers, which carry most pin access
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
 
-  # Leave room on the lower layers, which carry most pin access
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
-  set_global_routing_layer_adjustment met3 0.15
-  set_global_routing_layer_adjustment met4 0.15
+if {$stage eq "balance"} {
+
+  # Route globally, and stop on overflow
+  global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion_balance.rpt -verbose
+  estimate_parasitics -global_routing
+  report_slack "after global routing"
+
+  # Balance the clk_core tree on the routed estimate, in up to three rounds
+  # Placement estimates misjudge the clock wires by up to 0.35 ns from one subtree to the next, because they see
+  # neither the detours around the macros nor the dense logic east of the root. Each round legalizes its cells
+  # and routes the design again before the next one measures. The window of 0.3 ns leaves room for the
+  # extracted wires, which run faster than the estimate where the logic is sparse. The resizer refuses a
+  # database edited this way in the same session (EST-0104), so the balanced tree is saved for a session of
+  # its own.
+  for {set round 1} {$round <= 3} {incr round} {
+    set added [lindex [clock_tree::balance 0.30 grt] 0]
+    detailed_placement
+    global_connect
+    global_route -congestion_iterations 100
+    estimate_parasitics -global_routing
+    puts "route: clock balance round $round added $added cells"
+    if {$added == 0} {
+      break
+    }
+  }
+  check_placement -verbose
+  report_slack "after the clock balance"
+  write_db $build_dir/balance.odb
+
+} elseif {$stage eq "global"} {
 
   # Route globally, and stop on overflow
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion.rpt -verbose

@@ -41,6 +41,14 @@ db = design.getDb()
 dbu = block.getDbUnitsPerMicron()
 log(f"read {arguments.input}")
 
+# Release the nets held unbuffered for placement, and hold them again after stitching
+# OpenDB refuses to connect a pin to or from a dont_touch net, and the synchronizer's first stage takes its scan
+# input from there.
+held_nets = [net for net in block.getNets() if net.isDoNotTouch()]
+for net in held_nets:
+    net.setDoNotTouch(False)
+log(f"{len(held_nets)} held nets released for stitching")
+
 # Refuse a database that already holds chains
 if any(inst.getName().startswith(("scan_lockup_", "scan_out_gate_")) for inst in block.getInsts()):
     fail("the database is already stitched")
@@ -460,5 +468,7 @@ log(f"total {total} flops in {arguments.count} chains, lengths {min(found)} to {
     f"{sum(lockup_counts)} lockup latches, {sum(wire_lengths) / 1000:.1f} mm")
 # Join the new gates and latches to the supplies
 design.evalTclString("global_connect")
+for net in held_nets:
+    net.setDoNotTouch(True)
 design.writeDb(arguments.output)
 log(f"wrote {arguments.output} and {arguments.chains} in {time.time() - started:.1f} s")
