@@ -6,7 +6,8 @@ The specification was reviewed before design work by readers who had only
 the requirements and the specification, and who worked concrete cases
 through it to find faults they could show. Findings R1 to R12 come from that
 review. Findings S1 to S6 come from a second review of the same kind, of the
-decisions that later fixed the interfaces between units. Every finding
+decisions that later fixed the interfaces between units. Findings T1 to T4
+come from a review of the signed-off block of run r06. Every finding
 was fixed in the specification as stated, and each row names the reference
 model test, testbench run (by its ``+test`` name), flow script or sign-off
 check that covers it.
@@ -177,12 +178,13 @@ check that covers it.
      - The spine reaches the east taps about 2.7 ns after the pin, so port
        registers and flops on taps at different distances differ by more
        than the 0.6 ns skew limit.
-     - The tree must be balanced across the spine's taps, so that the port
-       registers and every flop outside the schedule are within 0.6 ns.
-       The post-route ECO delays the early leaves into a 0.55 ns window on
-       extracted parasitics.
-     - Clock report (``flow/clock_report.tcl``) on the final database at
-       ss and ff
+     - The trunk runs to the centre of the registers and a balanced tree
+       fans out from there, so that the port registers and every flop
+       outside the schedule are within 0.6 ns. The tree is balanced again on
+       the global route, and the post-route ECO trims it into 0.45 ns on
+       extracted parasitics (T1).
+     - Clock report (``flow/clock_report.tcl``) after the tree, the global
+       route, detailed routing and on the final database, at ss and ff
    * - S5
      - low
      - A coefficient load during the freeze that waited for the freeze to
@@ -202,3 +204,44 @@ check that covers it.
        changes nothing.
      - Model test ``test_rephase_and_restart_window``. Bench run
        ``rephase``, compared with the model
+   * - T1
+     - high
+     - The routed clk_core tree of run r06 had 0.912 ns of skew at ss
+       before the post-route ECO, which reached 0.570 ns only by padding 60
+       leaves and SRAM ports. Any later change to the routed database can
+       undo that.
+     - Tree nodes keep clear of the macros on the side of their sinks,
+       the tree is balanced on the global route into 0.3 ns, and the ECO
+       trims into 0.45 ns, which leaves 0.15 ns of the limit for later
+       changes.
+     - Clock report after every stage, and the before-and-after table of
+       the closure run record
+   * - T2
+     - medium
+     - The clock trunks are routed at default width, not with the planned
+       wide rule, so nothing showed that their current is within the kit's
+       rule. The first-level net east of the root carried 111% of the RMS
+       rule of its 0.14 um pin wires.
+     - A node heavier than 0.3 pF gets a twin that takes half its loads,
+       and ``flow/trunk_current.tcl`` holds every trunk, feeder and
+       first-level net to the kit's average and RMS rules.
+     - ``make trunk-current`` in ``make signoff``, and the specification's
+       section on trunk current density
+   * - T3
+     - medium
+     - The integration notes gave the external delays against clk_core at
+       the block's pin, while the constraints count them from the mean
+       clk_core arrival at the registers, about 2.7 ns later at ss.
+     - The notes give the budgets against the mean register arrival and
+       list the pin-to-register insertion at ss, tt and ff.
+     - ``make model-check``, which compares the Liberty models with flat
+       timing for every port group
+   * - T4
+     - medium
+     - Three mutants survived the bench (the scan input of the pclk mux,
+       the FIR word-index reset value and a stale LMS_STEP transfer
+       register), and were argued in prose only.
+     - A scan capture phase in the ``registers`` run and a step-timing
+       check in the ``lms`` run kill two. ``make formal`` proves that the
+       third changes no FIR output.
+     - Mutants check, ``make formal``
