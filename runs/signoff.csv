@@ -1,16 +1,16 @@
 name,figure,value
 sdadc_dbe,bench_cycles_per_sample,16
 sdadc_dbe,bench_latency_cycles,284
-sdadc_dbe,cell_area_um2,292693
+sdadc_dbe,cell_area_um2,293688
 sdadc_dbe,core_area_um2,3.94506e+06
 sdadc_dbe,die_area_um2,4.03201e+06
-sdadc_dbe,excepted_endpoints,550
+sdadc_dbe,excepted_endpoints,708
 sdadc_dbe,exceptions,18
-sdadc_dbe,hold_slack_ns,0.04857
+sdadc_dbe,hold_slack_ns,0.04919
 sdadc_dbe,max_delays_ns,12
 sdadc_dbe,period_ns,12.698
-sdadc_dbe,power_mw,101.766
-sdadc_dbe,setup_slack_ns,0.435733
-sdadc_dbe,synth_cells,40366
-sdadc_dbe,timed_endpoints,12646
-sdadc_dbe,wire_length_um,1.64034e+06
+sdadc_dbe,power_mw,102.934
+sdadc_dbe,setup_slack_ns,0.3786
+sdadc_dbe,synth_cells,40431
+sdadc_dbe,timed_endpoints,12721
+sdadc_dbe,wire_length_um,1.66828e+06

@@ -29,11 +29,12 @@ numbers = [int(match.group(1)) for inst in block.getInsts() if (match := re.matc
 number = max(numbers, default=0)
 
 # Put one buffer between each D pin and its net
+# The nets between synchronizer stages are held dont_touch, and OpenDB refuses to edit them.
 flops = [inst for inst in block.getInsts() if re.search(r"__sdfxtp_", inst.getMaster().getName())]
 for flop in flops:
     pin = flop.findITerm("D")
     net = pin.getNet()
-    if net is None:
+    if net is None or net.isDoNotTouch():
         continue
     number += 1
     buffer = odb.dbInst.create(block, delay, f"{prefix}{number}")
@@ -44,7 +45,7 @@ for flop in flops:
     buffer.findITerm("A").connect(net)
     buffer.findITerm("X").connect(padded)
     pin.connect(padded)
-print(f"padded_registers: {len(flops)} hold buffers named {prefix}N added in front of D pins")
+print(f"padded_registers: {number - max(numbers, default=0)} hold buffers named {prefix}N added in front of D pins")
 
 design.writeDb(output)
 print(f"padded_registers: wrote {output}")
