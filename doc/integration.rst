@@ -132,11 +132,11 @@ three known effects:
 * The top moves every budget to the block's clock pin with the figures of
   one reference register that serves all three corners, while the flat
   timing picks the register at each corner. The stand-alone SDC, which
-  names that register, moved a slack by up to 11 ps in run r06.
+  names that register, moved a slack by up to 14 ps in run r12.
 * The models' checks are single values for each transition, while the flat
   timing takes each path at its own data and clock transitions. Together
-  with the reference register, this moved a slack by up to 21 ps (scan
-  inputs, setup at ss) in run r06.
+  with the reference register, this moved a slack by up to 23 ps (scan
+  inputs, setup at ss) in run r12.
 * The top's drivers carry no derate, which is below 3 ps.
 
 A model error large enough to matter exceeds it: a lost derate moves the
@@ -277,9 +277,9 @@ Renewing the figures
 ====================
 
 The tables of this note are generated from the build, and the ones in the
-repository come from the build of run r06, whose hand-off views were written
-again by the scripts above from its final database. ``make signoff`` runs
-the model check, so after the release run you renew the tables with::
+repository come from the build of run r12, the release 1.0 sign-off.
+``make signoff`` runs the model check, so after the release run you renew
+the tables with::
 
    make integration-figures RUN=rNN
 

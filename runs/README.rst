@@ -81,3 +81,57 @@ record of each run that decided something sits beside this table.
      - 0
      - 292,693
      - r06-signoff-repeat.rst
+   * - r07
+     - detailed route, clock balance at global routing (scratch clone)
+     - -0.038 (global route)
+     - -0.04
+     - +0.058
+     - 0
+     - not run
+     - not recorded
+     - r07-global-route-balance.rst
+   * - r08
+     - stopped at global routing, balance chasing its window
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not recorded
+     - r08-balance-chases-window.rst
+   * - r09
+     - detailed route, twin nodes and pad limit (scratch clone)
+     - -0.127 (global route)
+     - -0.19
+     - -0.015
+     - 0
+     - not run
+     - not recorded
+     - r09-twins-and-pad-rule.rst
+   * - r10
+     - detailed route, window of 0.30 ns (scratch clone)
+     - -0.067 (global route)
+     - -0.07
+     - +0.036
+     - 0
+     - not run
+     - not recorded
+     - r10-tighter-window.rst
+   * - r11
+     - detailed route, netlist after the RTL change (commit 6528951)
+     - +0.020 (global route)
+     - 0.00
+     - -0.008
+     - 0
+     - not run
+     - not recorded
+     - r11-new-netlist-trial.rst
+   * - r12
+     - sign-off, release 1.0 (commit 3e8c59f)
+     - +0.379
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 293,688
+     - r12-release.rst
