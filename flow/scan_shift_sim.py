@@ -64,15 +64,22 @@ if len(sram_models) != 2:
 lengths = {}
 lockups = {}
 lockup_names = []
-for line in open(arguments.chains):
+listed = {}
+for number, line in enumerate(open(arguments.chains), 1):
     if line.startswith("#") or not line.strip():
         continue
-    chain, order, instance, _, cell = line.split()
+    fields = line.split()
+    if len(fields) != 5 or not fields[0].isdigit() or not (fields[1] == "-" or fields[1].isdigit()):
+        fail(f"{arguments.chains} line {number} is not 'chain order instance clock_tree cell': {line.strip()}")
+    chain, order, instance, _, cell = fields
     chain = int(chain)
     if order == "-":
         lockups[chain] = lockups.get(chain, 0) + 1
         lockup_names.append(instance)
     else:
+        if int(order) != lengths.get(chain, 0):
+            fail(f"{arguments.chains} line {number} gives chain {chain} position {order} after {lengths.get(chain, 0)} flops")
+        listed.setdefault(chain, []).append(instance)
         lengths[chain] = lengths.get(chain, 0) + 1
         lockups.setdefault(chain, 0)
 if not lengths:
@@ -94,6 +101,12 @@ text = netlist.read_text()
 instances = {name.lstrip("\\"): cell for cell, name in
              re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\(", text, re.MULTILINE)}
 cells_used = set(instances.values())
+
+# Check that every listed flop is in the netlist
+missing = [name for chain in listed.values() for name in chain if name not in instances]
+if missing:
+    fail(f"{len(missing)} listed flops are not in the netlist, first {missing[0]}")
+log(f"{sum(lengths.values())} listed flops found in the netlist")
 
 # Check that each listed lockup latch is open while its clock is low
 # A latch of the other phase shifts the same bits in a simulation without skew, so only its cell shows the fault.
@@ -193,7 +206,12 @@ if ports["scan_in"][1] < count or ports["scan_out"][1] < count:
     fail(f"{count} chains but {ports['scan_in'][1]} scan inputs")
 
 # Draw the shift pattern
+# The flops of every chain are read in the last cycles of the shift, when each holds a bit of the pattern, so that
+# each flop's sequence of bits names its position.
+if arguments.extra_cycles < 16:
+    fail(f"--extra-cycles {arguments.extra_cycles} leaves fewer than 16 cycles to compare")
 cycles = max(lengths.values()) + arguments.extra_cycles
+read_length = min(64, arguments.extra_cycles)
 generator = random.Random(arguments.seed)
 pattern = [[generator.randint(0, 1) for _ in range(count)] for _ in range(cycles)]
 (work / "pattern.txt").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
@@ -209,12 +227,19 @@ for name, (direction, size) in sorted(ports.items()):
         declared.append(f"  reg {vector}{name} = {value};")
     else:
         declared.append(f"  wire {vector}{name};")
+state_wires = []
+state_displays = []
+for chain in range(count):
+    members = ", ".join(f"dut.\\{name} .Q" for name in listed.get(chain, [])) or "1'b0"
+    state_wires.append(f"  wire [{max(lengths.get(chain, 0), 1) - 1}:0] chain_{chain}_state = {{{members}}};")
+    state_displays.append(f'        $display("STATE %0d {chain} %b", cycle, chain_{chain}_state);')
 bench = work / "scan_shift_tb.v"
 bench.write_text(f"""`timescale 1ns/1ps
 module scan_shift_tb;
 {chr(10).join(declared)}
   reg [{count - 1}:0] pattern [0:{cycles - 1}];
   integer cycle;
+{chr(10).join(state_wires)}
 
   {arguments.top} dut (
     {(',' + chr(10) + '    ').join(connections)}
@@ -225,6 +250,9 @@ module scan_shift_tb;
     #10;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       $display("SHIFT %0d %b", cycle, scan_out[{count - 1}:0]);
+      if (cycle >= {cycles - read_length}) begin
+{chr(10).join(state_displays)}
+      end
       scan_in[{count - 1}:0] = pattern[cycle];
       #15 scan_clk = 1;
       #25 scan_clk = 0;
@@ -259,12 +287,16 @@ log(f"compiled in {time.time() - started:.0f} s, shifting {cycles} cycles")
 process = subprocess.Popen(["vvp", "-n", str(work / "scan_shift.vvp")], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                            text=True)
 observed = {}
+states = {}
 with open(work / "simulation.log", "w") as simulation_log:
     for line in process.stdout:
         simulation_log.write(line)
         if line.startswith("SHIFT "):
             _, cycle, bits = line.split()
             observed[int(cycle)] = bits[::-1]
+        elif line.startswith("STATE "):
+            _, cycle, chain, bits = line.split()
+            states[int(cycle), int(chain)] = bits
         elif line.startswith("PROGRESS"):
             log(f"cycle {line.split()[1]} of {cycles}")
         elif line.startswith("SHIFTDONE"):
@@ -272,6 +304,35 @@ with open(work / "simulation.log", "w") as simulation_log:
 process.wait()
 if len(observed) != cycles:
     fail(f"the simulation stopped after {len(observed)} of {cycles} cycles")
+if len(states) != read_length * count:
+    fail(f"{len(states)} flop states read, expected {read_length * count}")
+
+# Name each position by the bits it holds while the flops are read
+# At the start of cycle k, the flop at position p of a chain holds the bit that entered in cycle k - 1 - p.
+read_cycles = range(cycles - read_length, cycles)
+positions = {}
+for chain in range(count):
+    for position in range(cycles - read_length):
+        bits = "".join(str(pattern[cycle - 1 - position][chain]) for cycle in read_cycles)
+        positions.setdefault(bits, (chain, position))
+
+
+def order_check(chain):
+    misplaced = []
+    for position, name in enumerate(listed.get(chain, [])):
+        bits = "".join(states[cycle, chain][position] for cycle in read_cycles)
+        expected = "".join(str(pattern[cycle - 1 - position][chain]) for cycle in read_cycles)
+        if bits == expected:
+            continue
+        if not set(bits) <= set("01"):
+            found = "holds unknown bits"
+        elif bits in positions:
+            found = "shifts as position {1} of chain {0}".format(*positions[bits])
+        else:
+            found = "matches no position of any chain"
+        misplaced.append(f"{name} is listed at position {position} and {found}")
+    return misplaced
+
 
 # Compare each chain
 failures = 0
@@ -291,10 +352,15 @@ for chain in range(count):
     compared = cycles - expected
     good = (measured == expected and first == expected
             and all(outputs[cycle] == inputs[cycle - expected] for cycle in range(expected, cycles)))
+    misplaced = order_check(chain)
+    good = good and not misplaced
     failures += not good
     log(f"{'PASS' if good else 'FAIL'} chain {chain}: {expected} flops and {lockups.get(chain, 0)} lockup latches listed, "
-        f"first known bit in cycle {first}, measured length {measured}, {compared} bits compared")
+        f"first known bit in cycle {first}, measured length {measured}, {compared} bits compared, "
+        f"{expected - len(misplaced)} of {expected} flops in the listed order")
+    if misplaced:
+        log(f"FAIL chain {chain} out of order: the first misplaced flop {misplaced[0]}")
 log(f"{time.time() - started:.0f} s")
 if failures:
     fail(f"{failures} of {count} chains")
-log(f"PASS all {count} chains shift their listed length")
+log(f"PASS all {count} chains shift their listed length and order")
