@@ -106,28 +106,38 @@ Each corner and mode has an early and a late model. Read the early model
 with ``read_liberty -min`` and the late one with ``read_liberty -max`` for
 the same corner. The late model serves setup and the early model hold, and
 both carry the block's own 5% on-chip variation and its port arcs at the
-constraints' driver transitions and with no load. The clock insertion arcs
-(``min_clock_tree_path`` and ``max_clock_tree_path``) are as OpenROAD
-writes them and carry no variation. Use the figures of the clock table
-above where the insertion matters.
+constraints' driver transitions and with no load.
+
+Each clock pin carries two clock insertion arcs, ``min_clock_tree_path``
+and ``max_clock_tree_path``, for the rising and the falling clock edge.
+They give the earliest and the latest clock arrival at the block's
+register and SRAM clock pins, counted from the clock at the block's pin
+and without a driver. The early model carries them at the early derate
+and the late model at the late derate, so a timer that reads both models
+takes the earliest arrival from the early model and the latest from the
+late one. The clock table above gives the reference register and the mean
+instead, which is what the port budgets count from.
 
 The models are written from the constraints with every port budget at zero
 and without the drivers' delay, because a timing model counts a driving
 cell's delay into every arc and hides hold misses at the top. OpenROAD's
 ``write_timing_model`` also leaves out ``set_timing_derate``, so each arc
-is timed once with the derates and once without, and the difference is
-added to the arc. Arcs that the constraints bound by ``set_max_delay``
-(``rst_core_n``, ``presetn`` and, in the functional mode, ``scan_in``) keep
-OpenROAD's value. Time them at the top as the block does, bounded to 12 ns
-without clock latency.
+and each clock insertion is timed once with the derates and once without,
+and the difference is added to the model's value. Arcs that the
+constraints bound by ``set_max_delay`` (``rst_core_n``, ``presetn`` and,
+in the functional mode, ``scan_in``) keep OpenROAD's value. Time them at
+the top as the block does, bounded to 12 ns without clock latency.
 
 ``make model-check`` reads each corner's models in place of the block, in
 a top that holds only the block and the budgets, drivers and loads of the
 constraints, and compares the worst setup and hold slack of each port group
 with the flat timing of the routed block on its hand-off SPEF. It also
 times the routed block on the stand-alone SDC and compares it with the
-same flat timing. A difference above 30 ps fails. The tolerance covers
-three known effects:
+same flat timing. Every clock insertion value of both models is compared
+with the flat block's earliest or latest register clock arrival on the
+model's side, counted from the arrival at the clock port's loads, so that
+the SDC's driving cell is left out. A difference above 30 ps fails. The
+tolerance covers four known effects:
 
 * The top moves every budget to the block's clock pin with the figures of
   one reference register that serves all three corners, while the flat
@@ -138,10 +148,15 @@ three known effects:
   with the reference register, this moved a slack by up to 23 ps (scan
   inputs, setup at ss) in run r12.
 * The top's drivers carry no derate, which is below 3 ps.
+* The flat insertion leaves out the wire from the clock port to its first
+  load together with the driver's delay, while the model counts that wire.
 
 A model error large enough to matter exceeds it: a lost derate moves the
 slack of every port group by 0.2 to 0.6 ns at ss, and a clock driver
-counted into every arc moves it by about 40 ps at ss.
+counted into every arc moves it by about 40 ps at ss. A lost derate moves
+each clock insertion by 5% of its value, which exceeds the tolerance
+wherever the insertion is above 0.6 ns, as every arrival in the clock
+table is.
 
 .. include:: integration_figures.inc
    :start-after: .. model-start
@@ -267,9 +282,13 @@ The stand-alone SDC files are generated from the block's constraints by
 ``flow/handoff_sdc.tcl`` and source no other file. Each names its
 reference registers by ``-reference_pin`` and lists, in a comment, their
 arrivals from the clock pin at every corner. Every exception keeps its
-comment. The abstract is checked by ``make abstract-check``, which fails on
-a wrong size, a pin off its edge or layer, a missing obstruction or a
-missing supply strap. The SRAM macros ship typical Liberty only, so every
+comment. The generator reads the constraints with all three corners
+loaded, takes each reference register from the constraints as the timer
+holds them (``write_sdc``), and measures the arrivals with
+``report_arrival`` at each corner, so it needs nothing from the sign-off
+helper that the constraints source. The abstract is checked by
+``make abstract-check``, which fails on a wrong size, a pin off its edge
+or layer, a missing obstruction or a missing supply strap. The SRAM macros ship typical Liberty only, so every
 timing figure that rests on them is an estimate.
 
 

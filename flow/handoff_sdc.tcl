@@ -16,65 +16,130 @@ foreach corner $corners {
 # Read the mode's constraints as sign-off does, which picks the reference registers
 set ::clock_tree_built 1
 read_sdc $source_sdc
-if {![array exists ::clock_arrival::chosen] || [info commands ::clock_arrival::edges] eq ""} {
-  error "handoff_sdc: the constraints chose no reference register"
-}
-sta::worst_slack_cmd max
 
-# Return {early late} of one pin's latency in ns at a corner, for the clock edge active at the pin
-# It uses the latency procedures of the helper that the constraints source, so that the figures are those of the
-# reference that the constraints take.
-proc latency {pin clock corner {edge ""}} {
-  set vertex [lindex [$pin vertices] 0]
-  if {$edge eq ""} {
-    set edge [::clock_arrival::active_edge $vertex]
+# Take each clock's reference register from the constraints as the timer holds them
+close [file tempfile written handoff_sdc.sdc]
+write_sdc -no_timestamp $written
+set channel [open $written]
+set references {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{?([^\]\}]+)\}?\] .*-reference_pin \[get_pins (\{[^\}]+\}|\S+)\]} \
+      $line -> direction clock pin]} {
+    dict set references $clock [string trim $pin "{}"] 1
   }
-  set times {}
-  foreach side {min max} {
-    set found {}
-    dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
-      lassign $key name at
-      if {$name eq $clock && $at eq $corner} {
-        lappend found $time
+}
+close $channel
+file delete $written
+if {![dict size $references]} {
+  error "handoff_sdc: the constraints hold no port budget against a reference register"
+}
+dict for {clock pins} $references {
+  if {[dict size $pins] != 1} {
+    error "handoff_sdc: $clock has [dict size $pins] reference registers ([dict keys $pins])"
+  }
+  dict set references $clock [lindex [dict keys $pins] 0]
+}
+
+# Return {rise {early late} fall {early late}} of one pin's clock latency in ns at a corner
+# report_arrival gives each edge of the clock separately, and the edge's time in the waveform is taken off.
+proc latencies {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 7 $pin]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> name edge rise_early rise_late \
+        fall_early fall_late]} {
+      continue
+    }
+    if {$name ne $clock} continue
+    set offset [expr {$edge eq "^" ? 0.0 : [get_property [get_clocks $clock] period] / 2}]
+    foreach transition {rise fall} {
+      set early [set ${transition}_early]
+      set late [set ${transition}_late]
+      if {$early eq "---"} continue
+      set early [expr {$early - $offset}]
+      set late [expr {$late - $offset}]
+      if {[dict exists $found $transition]} {
+        lassign [dict get $found $transition] known_early known_late
+        set early [expr {min($early, $known_early)}]
+        set late [expr {max($late, $known_late)}]
       }
+      dict set found $transition [list $early $late]
     }
-    if {![llength $found]} {
-      error "handoff_sdc: no $side arrival of $clock at [sta::get_full_name $pin] at $corner"
-    }
-    lappend times [expr {[tcl::mathfunc::$side {*}$found] * 1e9}]
   }
-  return $times
+  if {![dict size $found]} {
+    error "handoff_sdc: no arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  return $found
+}
+
+# Check that every clock has the default waveform, whose falling edge is at half the period
+with_output_to_variable text {report_clock_properties}
+dict for {clock reference} $references {
+  set period [get_property [get_clocks $clock] period]
+  if {![regexp -line "^$clock\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s*$" $text -> shown rise fall]
+      || abs($rise) > 0.005 || abs($fall - $period / 2) > 0.005} {
+    error "handoff_sdc: $clock has no waveform of {0 [expr {$period / 2}]} in report_clock_properties"
+  }
 }
 
 # Measure each reference against the clock's arrival at the block's pin
 # The pin's own arrival is the delay of the SDC's driving cell, which a chip-level timer replaces with its own.
+# The mean leaves out the SRAMs and any register that drives a clock, as the constraints' reference does.
 set figures {}
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  set reference $::clock_arrival::chosen($key)
-  set clock [lindex [split $key ,] 0]
-  set label [sta::get_full_name $reference]
-  if {[llength [get_pins $label]] != 1} {
-    error "handoff_sdc: the reference $label does not name exactly one pin"
+foreach clock [lsort [dict keys $references]] {
+  set reference [dict get $references $clock]
+  set port [get_property [get_clocks $clock] sources]
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[llength $net] != 1} {
+    error "handoff_sdc: no net named like the clock port [get_full_name $port]"
   }
-  set port [[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
-  set loads [get_pins -of_objects [get_nets [[$port getNet] getName]]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
   set registers [all_registers -clock $clock -clock_pins]
+  set rising [all_registers -rise_clock $clock -clock_pins]
+  set falling [all_registers -fall_clock $clock -clock_pins]
+  if {[llength $rising] + [llength $falling] != [llength $registers]} {
+    error "handoff_sdc: the clock pins of $clock are not split exactly into rising and falling edges"
+  }
+  set sinks {}
+  foreach {edge pins} [list rise $rising fall $falling] {
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set in_mean [expr {![get_property $cell is_memory]}]
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $output is_clock]} {
+          set in_mean 0
+        }
+      }
+      dict set sinks [get_full_name $pin] [list $pin $edge $in_mean]
+    }
+  }
   foreach corner $corners {
     set pin_early 0.0
     set pin_late 0.0
     foreach load $loads {
-      if {[get_property $load direction] ne "input"} continue
-      lassign [latency $load $clock $corner rise] early late
+      lassign [dict get [latencies $load $clock $corner] rise] early late
       set pin_early [expr {max($pin_early, $early)}]
       set pin_late [expr {max($pin_late, $late)}]
     }
-    lassign [latency $reference $clock $corner rise] reference_early reference_late
-    set mean [mean_clock_arrival $clock $corner]
+    lassign [dict get [latencies [get_pins $reference] $clock $corner] rise] reference_early reference_late
+    set total 0.0
+    set counted 0
     set latest 0.0
-    foreach register $registers {
-      set latest [expr {max($latest, [lindex [latency $register $clock $corner] 1])}]
+    dict for {label entry} $sinks {
+      lassign $entry pin edge in_mean
+      set found [latencies $pin $clock $corner]
+      if {![dict exists $found $edge]} {
+        error "handoff_sdc: no $edge arrival of $clock at $label at $corner"
+      }
+      lassign [dict get $found $edge] early late
+      set latest [expr {max($latest, $late)}]
+      if {$in_mean} {
+        set total [expr {$total + ($early + $late) / 2}]
+        incr counted
+      }
     }
-    lappend figures [list $clock $corner $label [llength $registers] \
+    set mean [expr {$total / $counted}]
+    lappend figures [list $clock $corner $reference [llength $registers] \
       [format %.4f $pin_early] [format %.4f $pin_late] \
       [format %.4f [expr {$reference_early - $pin_early}]] [format %.4f [expr {$reference_late - $pin_late}]] \
       [format %.4f [expr {$mean - ($pin_early + $pin_late) / 2}]] [format %.4f [expr {$latest - $pin_late}]]]
@@ -97,13 +162,12 @@ close $channel
 set channel [open $source_sdc]
 set lines [split [read $channel] \n]
 close $channel
-set references {}
+set budgets {}
 set text {}
 foreach line $lines {
   if {[regexp {^source .*sdc\.tcl$} $line]} continue
   if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
-    set pin [lindex [array get ::clock_arrival::chosen $clock,*] 1]
-    dict set references $variable "-clock $clock -reference_pin \[get_pins {[sta::get_full_name $pin]}\]"
+    dict set budgets $variable "-clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]"
     continue
   }
   if {$line eq "# Port budgets count from the mean clock arrival at the registers"} {
@@ -116,7 +180,7 @@ foreach line $lines {
     }
     continue
   }
-  dict for {variable words} $references {
+  dict for {variable words} $budgets {
     set line [string map [list "{*}\$$variable" $words] $line]
   }
   lappend text $line

@@ -214,7 +214,7 @@ lines += ["", f"A full load takes {longest} shift cycles."]
 output += part("scan", lines)
 print(f"integration_figures: {len(chains)} chains, longest {longest}")
 
-# Model against flat slack, largest difference of each group
+# Model against flat timing, largest difference of each port group and clock insertion
 worst = {}
 with open(arguments.model_check) as source:
     for row in csv.DictReader(source, delimiter="\t"):
@@ -224,9 +224,11 @@ with open(arguments.model_check) as source:
             worst[key] = (difference, row["corner"], row["check"], row["result"])
 if not worst:
     fail("the model check wrote no comparison")
-rows = [[group.replace("_", " "), f"{difference * 1000:+.0f}", f"{check} at {corner}", result]
-        for group, (difference, corner, check, result) in worst.items()]
-output += part("model", table(["Port group", "Largest difference (ps)", "Where", "Result"], rows))
+rows = []
+for group, (difference, corner, check, result) in worst.items():
+    label = f"``{group[:-len('_insertion')]}`` insertion" if group.endswith("_insertion") else group.replace("_", " ")
+    rows.append([label, f"{difference * 1000:+.0f}", f"{check} at {corner}", result])
+output += part("model", table(["Port group or clock", "Largest difference (ps)", "Where", "Result"], rows))
 
 pathlib.Path(arguments.output).write_text("\n".join(output))
 print(f"integration_figures: wrote {arguments.output}")

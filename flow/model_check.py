@@ -6,9 +6,9 @@ import re
 import subprocess
 import sys
 
-# Largest difference between model and flat slack of a port group, in ns
-# It covers the reference register that serves all corners, the models' single-valued checks and the top's
-# drivers without derates, and is derived in the integration notes.
+# Largest difference between model and flat slack of a port group, and between model and flat clock insertion, in ns
+# It covers the reference register that serves all corners, the models' single-valued checks, the top's drivers
+# without derates and the port wire that the flat insertion leaves out, and is derived in the integration notes.
 TOLERANCE_NS = 0.030
 
 CORNERS = ("ss", "tt", "ff")
@@ -66,6 +66,10 @@ lines.append("endmodule")
 (work / "top.v").write_text("\n".join(lines) + "\n")
 print(f"model_check: top with {len(names)} ports in {work / 'top.v'}")
 
+# Clear the last run's figures, so that a session that writes nothing cannot pass on them
+for stale in work.glob("*.tsv"):
+    stale.unlink()
+
 # Run every session, two at a time
 sessions = []
 for mode in MODES:
@@ -116,6 +120,7 @@ def slacks(side, mode, corner):
 
 # Compare the model's slack, and that of the stand-alone constraints, with the flat slack of every group
 rows = []
+failed_groups = {}
 failures = len(failed)
 print(f"model_check: tolerance {TOLERANCE_NS * 1000:.0f} ps")
 for side in ("model", "standalone"):
@@ -142,7 +147,66 @@ for side in ("model", "standalone"):
                         rows.append((group, corner, check, other_slack, flat_slack, difference, result))
                 if result == "FAIL":
                     failures += 1
+                    failed_groups.setdefault(f"{side} {group} {check}", []).append(corner)
                 print(f"model_check: {text}")
+
+
+# Read the clock tree paths of one model as {(port, side_bound, transition): ns}
+def insertion_arcs(path, early_late):
+    found = {}
+    pin = bound = transition = None
+    for line in path.read_text().splitlines():
+        match = re.match(r'\s+pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        if re.match(r"\s+timing\(\) \{", line):
+            bound = None
+        match = re.match(r"\s+timing_type : (min|max)_clock_tree_path;", line)
+        if match:
+            bound = match.group(1)
+        match = re.match(r"\s+cell_(rise|fall)\(", line)
+        if match:
+            transition = match.group(1)
+        match = re.match(r'\s+values\("([^"]+)"\);', line)
+        if match and bound:
+            found[(pin, f"{early_late}_{bound}", transition)] = float(match.group(1))
+    return found
+
+
+# Read the flat block's insertion figures of one session
+def flat_insertion(mode, corner):
+    path = work / f"insertion_{mode}_{corner}.tsv"
+    found = {}
+    if path.exists():
+        for line in path.read_text().splitlines():
+            port, kind, transition, value = line.split("\t")
+            found[(port, kind, transition)] = float(value)
+    return found
+
+
+# Compare each model's clock insertion with the flat block's, early model with the early side and late with late
+print(f"model_check: {'clock':<13} {'corner':<6} {'insertion':<15} {'model':>10} {'flat':>8} {'diff':>8}  result")
+for mode in MODES:
+    for corner in CORNERS:
+        flat = flat_insertion(mode, corner)
+        other = {**insertion_arcs(model(mode, corner, "early"), "early"),
+                 **insertion_arcs(model(mode, corner, "late"), "late")}
+        if not flat or set(flat) != set(other):
+            print(f"model_check: FAIL insertion {mode} {corner}: arcs differ or are missing, "
+                  f"flat {sorted(flat)}, model {sorted(other)}")
+            failures += 1
+            continue
+        for (port, kind, transition), flat_value in sorted(flat.items()):
+            model_value = other[(port, kind, transition)]
+            difference = model_value - flat_value
+            result = "PASS" if abs(difference) <= TOLERANCE_NS else "FAIL"
+            check = f"{kind.replace('_', ' ')} {transition}"
+            print(f"model_check: {port:<13} {corner:<6} {check:<15} {model_value:10.3f} {flat_value:8.3f} "
+                  f"{difference:+8.3f}  {result}")
+            rows.append((f"{port}_insertion", corner, check, model_value, flat_value, difference, result))
+            if result == "FAIL":
+                failures += 1
+                failed_groups.setdefault(f"model {port}_insertion {check}", []).append(corner)
 
 # Keep the comparison for the integration notes
 with open(work / "model_check.tsv", "w") as table:
@@ -152,6 +216,9 @@ with open(work / "model_check.tsv", "w") as table:
         table.write(f"{group}\t{corner}\t{check}\t{model_slack:.4f}\t{flat_slack:.4f}\t{difference:+.4f}\t{result}\n")
 
 if failures:
+    for name, corners in failed_groups.items():
+        print(f"model_check: FAIL in {name} at {', '.join(corners)}")
     print(f"model_check: FAIL, {failures} comparisons or sessions failed")
     sys.exit(1)
-print(f"model_check: PASS, every model and stand-alone slack within {TOLERANCE_NS * 1000:.0f} ps of the flat one")
+print(f"model_check: PASS, every model and stand-alone slack and every model insertion within "
+      f"{TOLERANCE_NS * 1000:.0f} ps of the flat one")

@@ -93,3 +93,30 @@ foreach {group spec} $groups($mode) {
   }
 }
 close $channel
+
+# Clock insertion of the flat block on each side, from the clock at the block's pin
+# The driving cell's delay to the port's loads is taken off, because a model carries no driver.
+if {$side eq "flat"} {
+  set channel [open $work_dir/insertion_${mode}_$corner.tsv w]
+  foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    set registers [all_registers -clock $clock -clock_pins]
+    if {![llength $loads] || ![llength $registers]} {
+      error "model_check: [get_property $clock name] has no port loads or no registers"
+    }
+    foreach transition {rise fall} {
+      foreach {early_late limit} {early min late max} {
+        set property arrival_${limit}_$transition
+        set start [tcl::mathfunc::max {*}[lmap load $loads {get_property $load $property}]]
+        set arrivals [lmap register $registers {get_property $register $property}]
+        foreach {bound function} {min min max max} {
+          set value [expr {[tcl::mathfunc::$function {*}$arrivals] - $start}]
+          puts $channel [join [list $port ${early_late}_$bound $transition $value] \t]
+          puts "model_check: $side $mode $corner $port insertion ${early_late}_$bound $transition $value"
+        }
+      }
+    }
+  }
+  close $channel
+}

@@ -82,15 +82,40 @@ proc arc_figures {arcs} {
   return $figures
 }
 
+# Return {port kind transition} -> clock insertion in ns for every clock, where kind is early_min, early_max,
+# late_min or late_max
+# A figure is the earliest or latest arrival over the clock's register clock pins on one side, counted from the
+# clock's arrival at its port, as write_timing_model counts its clock tree paths.
+proc insertion_figures {} {
+  set figures {}
+  foreach clock [all_clocks] {
+    set source [get_property $clock sources]
+    set port [get_full_name $source]
+    set pins [all_registers -clock $clock -clock_pins]
+    foreach transition {rise fall} {
+      foreach {side limit} {early min late max} {
+        set start [get_property $source arrival_${limit}_$transition]
+        set values [lmap pin $pins {expr {[get_property $pin arrival_${limit}_$transition] - $start}}]
+        dict set figures [list $port ${side}_min $transition] [tcl::mathfunc::min {*}$values]
+        dict set figures [list $port ${side}_max $transition] [tcl::mathfunc::max {*}$values]
+      }
+    }
+  }
+  return $figures
+}
+
 # Write the early and late models: OpenROAD's model plus the derates' share of every arc
 # write_timing_model leaves out set_timing_derate, so each arc is timed once with the constraints' derates and once
 # without, and the difference is added to the model's value. Its clock-to-output tables hold the latest path, so
-# the early side is shifted from that one. Arcs that an exception bounds keep the model's value.
+# the early side is shifted from that one. Arcs that an exception bounds keep the model's value. The clock tree
+# paths are shifted the same way, by the early derate in the early model and by the late one in the late model.
 proc write_derated_models {library early_library late_library} {
   set arcs [model_arcs $library]
   set derated [arc_figures $arcs]
+  set derated_insertion [insertion_figures]
   unset_timing_derate
   set plain [arc_figures $arcs]
+  set plain_insertion [insertion_figures]
   set shifts {}
   set kept 0
   dict for {key value} $derated {
@@ -104,6 +129,10 @@ proc write_derated_models {library early_library late_library} {
   }
   puts [format "timing_model: %d arcs and transitions shifted by the derates, %d kept as written" \
     [dict size $shifts] $kept]
+  dict for {key value} $derated_insertion {
+    lassign $key port kind transition
+    dict set shifts [list $port "" $kind $transition] [expr {$value - [dict get $plain_insertion $key]}]
+  }
 
   # Rewrite the model's values, once for each side
   set channel [open $library]
@@ -114,16 +143,33 @@ proc write_derated_models {library early_library late_library} {
     set pin ""
     set related ""
     set type ""
+    set sense ""
     set table ""
+    set insertion_arcs 0
     foreach line $lines {
       regexp {^\s+pin\("([^"]+)"\)} $line -> pin
+      if {[regexp {^\s+timing\(\) \{} $line]} {
+        set related ""
+        set type ""
+        set sense ""
+      }
       regexp {^\s+related_pin : "([^"]+)";} $line -> related
       regexp {^\s+timing_type : (\w+);} $line -> type
+      regexp {^\s+timing_sense : (\w+);} $line -> sense
       regexp {^\s+(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
       if {[regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
         set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
         set kind [expr {$type eq "rising_edge" ? $side : $type}]
         set key [list $pin $related $kind $transition]
+
+        # Check that every clock tree path gets its derate
+        if {[regexp {^(min|max)_clock_tree_path$} $type -> limit]} {
+          set key [list $pin "" ${side}_$limit $transition]
+          if {$sense ne "positive_unate" || ![dict exists $shifts $key]} {
+            error "timing_model: no derate found for the $sense $type $transition arc of $pin"
+          }
+          incr insertion_arcs
+        }
         if {$table ni {rise_transition fall_transition} && [dict exists $shifts $key]} {
           set shift [dict get $shifts $key]
           set values [join [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]
@@ -138,5 +184,6 @@ proc write_derated_models {library early_library late_library} {
     set channel [open $output w]
     puts -nonewline $channel [join $text \n]
     close $channel
+    puts "timing_model: $insertion_arcs clock insertion values of the $side model shifted by the derates"
   }
 }
