@@ -106,6 +106,9 @@ ci-flow: $(BUILD)/scan.odb
 # Clock tree, routing and final views
 include flow/back_end.mk
 
+# Release 1.1 ECO
+include eco/eco.mk
+
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=

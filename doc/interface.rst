@@ -99,7 +99,8 @@ IRQ_STATUS that a write can clear.
 Address    Name          Access  Default     Fields
 =========  ============  ======  ==========  ==========================================================
 0x000      ID            RO      0x44424501  Block identifier
-0x004      CTRL          RW      0x00000000  [0] lms_enable, [1] tone_enable, [2] monitor_enable
+0x004      CTRL          RW      0x00000000  [0] lms_enable, [1] tone_enable, [2] monitor_enable,
+                                             [3] monitor_any_sign (release 1.1)
 0x008      TONE          RW      0x00000040  [11:0] half_period in cycles
 0x00C      REF_DELAY     RW      0x00000000  [7:0] fb1, [15:8] fb2, [23:16] fb3, [31:24] eld, in cycles
 0x010      LMS_STEP      RW      0x00000001  [3:0] step in codes per update
@@ -270,6 +271,22 @@ LMS is frozen, while CTRL.monitor_enable is 0 and in the cycle after a hit.
 Clearing monitor_enable neither ends a running freeze nor cancels a hit
 that has already been registered.
 
+Any-sign runs (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+CTRL.monitor_any_sign selects which full-scale samples continue a run. While
+it is 0, a run holds samples of one sign, exactly as in release 1.0. While it
+is 1, every sample at +7 or -8 continues the run whatever its sign, so a
+modulator that swings between the two full-scale codes is caught. The bit
+crosses to the core with the rest of CTRL, and the core's copy decides.
+
+The run length is 0 in the cycle after the core's copy of the bit changes,
+so a run never mixes the two rules and counting starts again with the next
+word. A change during a freeze or a hold-off, or while monitor_enable is 0,
+has no other effect, because the run length is already held at 0 then. The
+bit reads back in CTRL, returns to 0 with either reset, and is restored in
+the core by the resend after a core reset.
+
 Capture and replay
 ------------------
 
@@ -355,7 +372,7 @@ Resend
 After ``presetn`` ends, and after the pclk side sees the core leave reset,
 the pclk side resends the whole configuration before any other transfer:
 
-1. CTRL with every enable clear,
+1. CTRL with every bit clear,
 2. TONE, REF_DELAY, LMS_STEP, MON_CFG, COEF_LOAD_A and COEF_LOAD_B,
 3. CTRL with its programmed value.
 

@@ -1,72 +1,11 @@
 # Sign-off configuration of the sigma-delta ADC digital back end
-include = "signoff/sdadc_dbe.limits.toml"
+include = ["signoff/sdadc_dbe.limits.toml", "signoff/sdadc_dbe.common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/sdadc_dbe/synth.v"
 odb = "build/sdadc_dbe/final.odb"
 gds = "build/sdadc_dbe/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Memories
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in at the floorplan and the chains are stitched by location after placement"
-
-# Power
-[power]
-workload = "test=workload"
-
-# SRAM pins whose Liberty slew limit of 0.04 ns no cell meets; the SDC's max transition holds them instead
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's SRAM views set 0.04 ns on address and mask pins, below any driver's output slew"
-
-# Crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous resets, each synchronized by two flops in the domains that it resets; rst_core_n also into pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cdc_bridge.req", "u_cdc_bridge.ack", "u_cdc_bridge.event_toggle*"]
-reason = "four-phase request and acknowledge, and the core event toggles, each through cell_sync2"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cdc_bridge.request_*", "u_cdc_bridge.done_data*", "u_cdc_bridge.response_error_q*"]
-reason = "transfer data registers, loaded at transfer start and sampled once when the synchronized request or acknowledge first reads 1"
-
-# Lockup latches between the clock trees in the scan chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "a dlxtn lockup latch wherever a scan chain passes between the clk_core and pclk trees"
-
-# Byte address bits
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "every register is a 32-bit word, and the interface ignores the byte offset within a word"
 
 # Faults for the project's own scripts
 # Each build damages the copy's final database or netlist in place, and each command is the Makefile's call of the
@@ -133,3 +72,17 @@ build = "python3 tests/faults/moved_pin.py"
 command = "openroad -no_init -no_splash -exit -python flow/check_abstract.py --lef build/sdadc_dbe/handoff/sdadc_dbe.lef --database build/sdadc_dbe/final.odb"
 says = "check_abstract: FAIL pin edges and layers"
 needs = ["build/sdadc_dbe/final.odb"]
+
+[[fault]]
+name = "swap_chain_flops"
+build = "openroad -no_init -no_splash -exit -python tests/faults/swap_chain_flops.py build/sdadc_dbe/final.odb build/sdadc_dbe/final.odb"
+command = "python3 flow/scan_shift_sim.py --database build/sdadc_dbe/final.odb --chains build/sdadc_dbe/scan_chains.txt --work build/scan_sim"
+says = "FAIL chain 3 out of order"
+needs = ["build/sdadc_dbe/final.odb", "build/sdadc_dbe/scan_chains.txt"]
+
+[[fault]]
+name = "model_insertion_arc"
+build = "python3 tests/faults/model_insertion_arc.py"
+command = "python3 flow/model_check.py --handoff build/sdadc_dbe/handoff --work build/model_check"
+says = "model_check: FAIL in model clk_core_insertion late max rise at ss"
+needs = ["build/sdadc_dbe/final.odb", "build/sdadc_dbe/handoff/sdadc_dbe.v", "build/sdadc_dbe/handoff/sdadc_dbe_ss.spef", "build/sdadc_dbe/handoff/sdadc_dbe_tt.spef", "build/sdadc_dbe/handoff/sdadc_dbe_ff.spef"]
