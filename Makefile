@@ -157,12 +157,15 @@ reset-sim: $(BUILD)/synth.v
 floorplan-check: $(BUILD)/final.odb
 	$(OPENROAD) -python flow/check_floorplan.py $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_floorplan_final.log
 
-# Whole sign-off of the final layout, then the project's own checks; every one runs, and any miss fails the target
+# Whole sign-off of release 1.0, then the project's own checks, then the same for release 1.1
+# Every one runs, and any miss fails the target.
+OWN_CHECKS := scan-sim reset-sim clock-report hold-report path-report trunk-current floorplan-check abstract-check \
+  model-check
 signoff: handoff
 	@status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-	for check in scan-sim reset-sim clock-report hold-report path-report trunk-current floorplan-check \
-	    abstract-check model-check; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

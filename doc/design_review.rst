@@ -7,7 +7,8 @@ the requirements and the specification, and who worked concrete cases
 through it to find faults they could show. Findings R1 to R12 come from that
 review. Findings S1 to S6 come from a second review of the same kind, of the
 decisions that later fixed the interfaces between units. Findings T1 to T4
-come from a review of the signed-off block of run r06. Every finding
+come from a review of the signed-off block of run r06, and E1 to E4 from a
+review of the plan for the release 1.1 ECO. Every finding
 was fixed in the specification as stated, and each row names the reference
 model test, testbench run (by its ``+test`` name), flow script or sign-off
 check that covers it.
@@ -245,3 +246,45 @@ check that covers it.
        check in the ``lms`` run kill two. ``make formal`` proves that the
        third changes no FIR output.
      - Mutants check, ``make formal``
+   * - E1
+     - high
+     - Chains 0, 1 and 5 hold 371 flops and the others 370, and only chain
+       5 has a pclk segment. The new pclk flop makes chain 5 372 long, and
+       the new clk_core flop can at best raise one 370 chain, so the chains
+       would spread by 2.
+     - ``eco/scan_join.py`` puts the pclk flop into chain 5's pclk segment
+       and the clk_core flop into the 370 chain where it adds the least
+       wire, then moves chain 5's last clk_core flop to the end of the 370
+       chain whose end is nearest (wiring only). The chains are 371 x5 and
+       370 x3.
+     - ``make floorplan-check`` and ``make scan-sim`` (with chain order) on
+       the release 1.1 build, in ``make signoff``
+   * - E2
+     - medium
+     - Copying the whole cone of ``run_length``, ``run_sign``, ``hit_q``
+       and the bit-3 read and resend paths adds about 450 to 550 cells,
+       because no start gate name matches, so a bound of 300 added cells
+       cannot hold.
+     - ``eco/patch_netlist.py`` reuses every start net that a proof shows
+       equal to a net of the new cone. The bound is 600 added cells.
+     - Goals ``cells_added`` and ``cells_moved`` of the release 1.1
+       sign-off configuration
+   * - E3
+     - low
+     - A goal bounds a figure of the run, and no own script's pass is one,
+       while ``make signoff`` ran the own scripts on release 1.0's build
+       only, so the reset simulation would have read release 1.0's netlist.
+     - Goals only on ``cells_moved`` and ``cells_added``. ``make
+       eco-signoff`` runs every own script again in the patched tree, whose
+       build folder is the ECO's, and a miss there is listed in
+       signoff/pending under the project's own key.
+     - The own-script loop of ``make signoff`` on both builds
+   * - E4
+     - low
+     - ``make eco`` is already release 1.0's post-route repair stage, whose
+       database decides when the final database is rebuilt, so a second
+       rule of that name would merge with it.
+     - The ECO is ``make monitor-eco`` with its own build folder,
+       build/sdadc_dbe_1v1.
+     - A clean ``make signoff`` that rebuilds release 1.0 within its record
+       and then builds and signs off the ECO
