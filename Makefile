@@ -112,8 +112,8 @@ include eco/eco.mk
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
-.PHONY: test model-test function-test early
-test: model-test function-test ci-flow early
+.PHONY: test model-test function-test eco-test early
+test: model-test function-test eco-test ci-flow early
 
 # Reference model and filter design
 model-test:
@@ -123,6 +123,11 @@ model-test:
 # Testbench on the RTL, coverage and mutants
 function-test:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Reference model and testbench of release 1.1 on the patched copy
+eco-test: eco-source
+	cd $(ECO_TREE) && python3 -m pytest -q model
+	signoff run signoff/$(DESIGN)-1v1.toml --only design,bench,coverage,mutants --out build/signoff/eco_function
 
 # Constraints and taps of the stitched, globally placed design
 early: $(BUILD)/scan.odb

@@ -96,6 +96,7 @@ ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile -o
   -o build/$(DESIGN)/synth.v
 monitor-eco: $(ECO_BUILD)/final.odb
 	$(ECO_MAKE) handoff final-image
+	(cd $(ECO_TREE) && QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl) 2>&1 | tee $(ECO_LOGS)/eco_image.log
 
 # Sign-off of release 1.1, then release 1.0's own checks on its build
 .PHONY: eco-signoff

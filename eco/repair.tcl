@@ -57,8 +57,116 @@ puts "eco_repair: [llength $held_cells] cells and [llength $held_nets] nets held
 
 global_route -start_incremental
 
-# Repair setup, then hold, on the new and changed nets only
+# Give each new cell that drives a net over its slew or capacitance limit a driver of at least twice the strength
+# Synthesis sized the patch without its loads. repair_design cannot serve here, because it buffers in front of
+# held start cells (RSZ-3006).
+proc violating_drivers {} {
+  set report $::report_dir/eco_repair_electrical.txt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco_repair: no pin $name"
+      }
+      set net [get_nets -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco_repair: cannot read the violation line '$line'"
+    }
+  }
+  return [dict keys $drivers]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  foreach other {1 2 4 6 8 12 16} {
+    if {$other >= 2 * $size && [set stronger [[$master getLib] findMaster $stem$other]] ne "NULL"} {
+      return $stronger
+    }
+  }
+  return ""
+}
+
+# Move the new cells' loads of a held start driver behind a buffer of their own
+# The start driver then carries its release 1.0 loads and the buffer's input. Each net is buffered once, because
+# the timer keeps the net's extracted parasitics after the edit and would report it again.
+proc buffer_new_loads {inst} {
+  global block added
+  set count 0
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[dict exists $::buffered [$net getName]]} {
+      continue
+    }
+    dict set ::buffered [$net getName] 1
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [dict exists $added [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
+    if {[llength $loads] == 0} {
+      puts "eco_repair: [$inst getName] is a start cell without new loads, left as it is"
+      continue
+    }
+    set name eco1v1_load_[incr ::load_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output_net
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    dict set added $name 1
+    puts "eco_repair: [llength $loads] new loads of [$inst getName] moved behind $name"
+    incr count
+  }
+  return $count
+}
+set load_buffers 0
+set buffered [dict create]
+
 if {$mode eq "func"} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    foreach name [violating_drivers] {
+      set inst [$block findInst $name]
+      if {![dict exists $added $name]} {
+        incr resized [buffer_new_loads $inst]
+        continue
+      }
+      set master [stronger_master [$inst getMaster]]
+      if {$master eq ""} {
+        puts "eco_repair: $name has no stronger size"
+        continue
+      }
+      puts "eco_repair: $name from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      incr resized
+    }
+    if {$resized == 0} {
+      break
+    }
+  }
+
+  # Repair setup
   repair_timing -setup -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.05
