@@ -88,7 +88,9 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/repair
 	(cd $(ECO_TREE) && ECO_MODE=shift THREADS=$(THREADS) $(OPENROAD) eco/repair.tcl) 2>&1 | tee $(ECO_LOGS)/eco_repair_shift.log
 
 # Fill, final database and netlists, as release 1.0's last stage
+# The views are made in the tree with the final database held old, so remove those of an earlier database first.
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/final
+	rm -rf $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/handoff
 	(cd $(ECO_TREE) && $(OPENROAD) flow/finish.tcl) 2>&1 | tee $(ECO_LOGS)/finish.log
 
 # Hand-off views and layout picture of release 1.1, by release 1.0's rules in the patched tree
@@ -96,7 +98,11 @@ ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile -o
   -o build/$(DESIGN)/synth.v
 monitor-eco: $(ECO_BUILD)/final.odb
 	$(ECO_MAKE) handoff final-image
-	(cd $(ECO_TREE) && QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/image.tcl) 2>&1 | tee $(ECO_LOGS)/eco_image.log
+	$(OPENROAD) -python eco/image.py --database $(ECO_BUILD)/final.odb --output $(ECO_BUILD)/eco_added.png \
+	  --changes $(addprefix $(ECO_BUILD)/,eco_changes.txt eco_repair_func.txt eco_repair_shift.txt) 2>&1 \
+	  | tee $(ECO_LOGS)/eco_image.log
+	$(OPENROAD) -python eco/image.py --database $(BUILD)/final.odb --output $(ECO_BUILD)/eco_removed.png \
+	  --changes $(ECO_BUILD)/eco_changes.txt --kind removed 2>&1 | tee -a $(ECO_LOGS)/eco_image.log
 
 # Sign-off of release 1.1, then release 1.0's own checks on its build
 .PHONY: eco-signoff

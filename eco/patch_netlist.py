@@ -650,17 +650,18 @@ while old_drivers:
             if iterm.isOutputSignal():
                 old_drivers.append(iterm.getInst())
 
-# Place each new cell at the mean of the start cells that it connects to
+# Place each new cell at the mean of the cells that it connects to, the new flops by their data pins only
+# A flop first placed on its reference flop pulled its whole new cone across the block (5 ns of setup), since the
+# reference of the monitor's new bit sits beside the register file and its loads in the monitor.
 placed = {}
-for _ in range(4):
+for _ in range(8):
     for inst, reference in created_cells:
-        if reference is not None:
-            placed[inst.getName()] = reference.getLocation()
-            continue
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
-            if net is None or net.getSigType() in ("POWER", "GROUND"):
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            if reference is not None and iterm.getMTerm().getName() in ("CLK", "SCE", "SCD"):
                 continue
             for other in net.getITerms():
                 other_inst = other.getInst()

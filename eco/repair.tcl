@@ -166,8 +166,9 @@ if {$mode eq "func"} {
     }
   }
 
-  # Repair setup
-  repair_timing -setup -repair_tns 100
+  # Repair setup by sizing and buffering the patch
+  # Cloning and load splitting connect pins to held start nets (ODB-0373), so they are left out.
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05
 

@@ -33,6 +33,32 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Create every unrouted net of the patch again, so that the incremental global route sees it as new
+# The incremental global route gives guides only to nets that change in its own session, and reconnecting their
+# pins was not enough: 203 nets that an earlier session had created stayed unrouted.
+set recreated 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_route: no net $name"
+  }
+  if {[$net getWire] ne "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  incr recreated
+}
+puts "eco_route: $recreated unrouted nets created again"
+
 # Legalize the new cells into free sites with every start cell locked
 # The new flops start on their reference flop and the gates at the mean of their pins, so legalization moves each
 # to the nearest free site.
@@ -70,11 +96,7 @@ write_db $build_dir/eco_place.odb
 # Take the wires off every touched net and every net of a new cell
 set nets [dict create]
 foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco_route: no net $name"
-  }
-  dict set nets $name $net
+  dict set nets $name [$block findNet $name]
 }
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -93,12 +115,25 @@ puts "eco_route: [dict size $nets] nets to route again"
 
 # Route the changes globally, then in detail
 # With every other net still routed in detail, the incremental global route stopped on overflow (GRT-0232), so
-# overflow is allowed here and the detailed router resolves it.
+# overflow is allowed here and the detailed router resolves it. A full global route instead gave the patch's nets
+# guides that cost 4 ns of setup.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route_congestion.rpt
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 
 # Repair antennas on the rerouted nets
 repair_routed_antennas eco_route
 global_connect
+
+# Stop on any net of the patch that has no wire
+set open {}
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend open $name
+  }
+}
+if {[llength $open] > 0} {
+  error "eco_route: [llength $open] nets without wires, first [lrange $open 0 4]"
+}
 report_design_area
 write_db $build_dir/eco_route.odb
