@@ -96,6 +96,18 @@ proc stronger_master {master} {
   return ""
 }
 
+# Find an instance by a timer name, with or without the escapes of its brackets
+proc find_inst {name} {
+  global block
+  foreach candidate [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "eco_repair: no instance $name"
+}
+
 # Move the new cells' loads of a held start driver behind a buffer of their own
 # The start driver then carries its release 1.0 loads and the buffer's input. Each net is buffered once, because
 # the timer keeps the net's extracted parasitics after the edit and would report it again.
@@ -147,8 +159,8 @@ if {$mode eq "func"} {
   for {set round 1} {$round <= 3} {incr round} {
     set resized 0
     foreach name [violating_drivers] {
-      set inst [$block findInst $name]
-      if {![dict exists $added $name]} {
+      set inst [find_inst $name]
+      if {![dict exists $added [$inst getName]]} {
         incr resized [buffer_new_loads $inst]
         continue
       }
