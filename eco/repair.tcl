@@ -155,7 +155,9 @@ proc buffer_new_loads {inst} {
 set load_buffers 0
 set buffered [dict create]
 
+# Hold slew to 0.7 ns while the patch is sized, to leave room for the wires and diodes of the routing that follows
 if {$mode eq "func"} {
+  set_max_transition 0.7 [current_design]
   for {set round 1} {$round <= 3} {incr round} {
     set resized 0
     foreach name [violating_drivers] {
@@ -200,12 +202,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
 check_placement -verbose
 global_connect
 
@@ -244,13 +240,26 @@ foreach net [dict values $nets] {
 puts "eco_repair: $changed new, resized or moved cells, [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_repair_${mode}_congestion.rpt
 
+# Give every cell its status again after the last legalization
+proc release_cells {} {
+  global block before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
+  }
+}
+
 # Leave the detailed route of the functional repair to the shift session, which routes both
 if {$mode eq "func"} {
+  release_cells
   write_db $build_dir/eco_repair_func.odb
   exit
 }
 detailed_route -output_drc $report_dir/eco_repair_drc.rpt -verbose 1
 repair_routed_antennas eco_repair
 global_connect
+release_cells
 report_design_area
 write_db $build_dir/eco.odb

@@ -60,8 +60,9 @@ foreach name $touched {
 puts "eco_route: $recreated unrouted nets created again"
 
 # Legalize the new cells into free sites with every start cell locked
-# The new flops start on their reference flop and the gates at the mean of their pins, so legalization moves each
-# to the nearest free site.
+# The new flops start at the mean of their data pins and the gates at the mean of their pins, so legalization moves
+# each to the nearest free site. The start cells stay locked until the antenna repair is done, because its
+# legalization of the diodes moved two of them otherwise.
 remove_fillers
 set new_cells {}
 foreach inst [$block getInsts] {
@@ -72,25 +73,26 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 1]
-  }
-}
 check_placement -verbose
 global_connect
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [$inst getLocation]} {
-    incr moved
+
+# Count the start cells that moved, and stop on any
+proc check_start_cells {label} {
+  global block start_cells
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  puts "eco_route: $moved start cells moved $label"
+  if {$moved > 0} {
+    error "eco_route: start cells moved"
   }
 }
-puts "eco_route: [llength $new_cells] new cells placed, $moved start cells moved"
-if {$moved > 0} {
-  error "eco_route: start cells moved"
-}
+puts "eco_route: [llength $new_cells] new cells placed"
+check_start_cells "by the placement"
 write_db $build_dir/eco_place.odb
 
 # Take the wires off every touched net and every net of a new cell
@@ -120,9 +122,16 @@ puts "eco_route: [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_route_congestion.rpt
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
 
-# Repair antennas on the rerouted nets
+# Repair antennas on the rerouted nets, then give the start cells their status again
 repair_routed_antennas eco_route
 global_connect
+check_start_cells "by the antenna repair"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 1]
+  }
+}
 
 # Stop on any net of the patch that has no wire
 set open {}
