@@ -12,9 +12,12 @@ ECO_LINKED := flow constraints eco
 # The flow and ECO scripts are linked file by file, so that each finds the copy as its project root and the ECO's
 # build folder as its build/$(DESIGN).
 eco-source: $(ECO)/design.json
+# The stamp also holds the list of patches, so that a copy with fewer patches is made again.
 $(ECO)/stamps/source: $(RTL) $(wildcard tb/* model/*.py tests/cases/* $(addsuffix /*.*,$(ECO_LINKED))) design.json $(ECO_PATCHES) \
   FORCE
-	$(stamp)
+	@mkdir -p $(dir $@)
+	@{ sha1sum $(filter-out FORCE,$^); echo "patches $(ECO_PATCHES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO)/design.json: $(ECO)/stamps/source
 	@echo "eco-source: patching a copy of release 1.0 in $(ECO_TREE)"
 	@rm -rf $(ECO_TREE)

@@ -211,8 +211,8 @@ set nets [dict create]
 set record {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   incr changed

@@ -191,7 +191,7 @@
    endtask
  
    // Send the second chirp 5 cycles after the core reset ends. Its re-phase reaches the pclk side after that side
-@@ -2691,6 +2787,248 @@
+@@ -2691,6 +2787,250 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -299,14 +299,14 @@
 +  endtask
 +
 +  task automatic any_sign_runs();
-+    int thresholds [6] = '{1, 2, 7, 8, 9, 255};
++    int thresholds [7] = '{1, 2, 4, 7, 8, 9, 255};
 +    int hits_base;
 +    int hits_before;
 +    int pulses_before;
 +    int last_cycle;
 +    int w;
 +
-+    $display("[%0d] phase: alternating runs at thresholds 1, 2, 7, 8, 9 and 255", cycle);
++    $display("[%0d] phase: one-sign and alternating runs at thresholds 1, 2, 4, 7, 8, 9 and 255", cycle);
 +    west_mode = WEST_SMALL;
 +    chirp_period = 0;
 +    monitor_model_on = 1'b1;
@@ -322,7 +322,9 @@
 +          run_case({what, ", alternating run one short"}, 5, thresholds[i] - 1, RUN_ALTERNATING, 0);
 +        run_case({what, ", alternating run"}, 5, thresholds[i], RUN_ALTERNATING,
 +                 any_sign == 1 || thresholds[i] == 1 ? 1 : 0);
++        // At threshold 4 the runs from sample 3 lie inside one word, on samples 3 to 6
 +        run_case({what, ", negative run"}, 3, thresholds[i], RUN_NEGATIVE, 1);
++        run_case({what, ", positive run"}, 3, thresholds[i], RUN_POSITIVE, 1);
 +      end
 +    end
 +
