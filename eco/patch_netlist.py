@@ -556,7 +556,7 @@ for name in added:
         inst.findITerm(pin).connect(reference_inst.findITerm(pin).getNet())
     register_nets[q_name] = q_net
     created_cells.append((inst, reference_inst))
-    print(f"patch_netlist: new register {name} clocked like {reference}")
+    print(f"patch_netlist: new register {name} placed by its data pins")
 
 
 # Copy a net of the new netlist into the database, reusing a start net of the same function
@@ -677,6 +677,35 @@ for inst, _ in created_cells:
     x, y = placed[inst.getName()]
     inst.setLocation(int(x), int(y))
     inst.setPlacementStatus("PLACED")
+
+
+# Clock each new flop from the clock leaf of the nearest start flop of its clock, with that flop's scan enable
+# The reference flop of the monitor's new bit sits beside the register file, and its leaf gave the moved flop
+# a clock slew of 169 ps (limit 150).
+def nearest_register(inst, name):
+    clock = new.cells[name][1]["CLK"]
+    x, y = inst.getLocation()
+    best = None
+    for other, (cell, pins) in new.cells.items():
+        if other == name or other not in start.cells or pins.get("CLK") != clock or not is_register(new, other):
+            continue
+        other_inst = block.findInst(database_name(other))
+        if other_inst is None or other_inst.getMaster().getName().startswith("sky130_fd_sc_hd__dl"):
+            continue
+        other_x, other_y = other_inst.getLocation()
+        distance = abs(other_x - x) + abs(other_y - y)
+        if best is None or (distance, other) < best[:2]:
+            best = (distance, other, other_inst)
+    return best
+
+
+for name in added:
+    inst = block.findInst(database_name(name))
+    distance, reference, reference_inst = nearest_register(inst, name)
+    for pin in ("CLK", "SCE"):
+        inst.findITerm(pin).disconnect()
+        inst.findITerm(pin).connect(reference_inst.findITerm(pin).getNet())
+    print(f"patch_netlist: new register {name} clocked like {reference}, {distance / 1000:.1f} um away")
 
 # Record what changed
 with open(arguments.changes, "w") as channel:

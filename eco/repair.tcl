@@ -108,10 +108,11 @@ proc find_inst {name} {
   error "eco_repair: no instance $name"
 }
 
-# Move the new cells' loads of a held start driver behind a buffer of their own
-# The start driver then carries its release 1.0 loads and the buffer's input. Each net is buffered once, because
+# Move the new cells' loads of a held start driver behind a buffer of their own, or every load of a new driver
+# that has no stronger size
+# A start driver then carries its release 1.0 loads and the buffer's input. Each net is buffered once, because
 # the timer keeps the net's extracted parasitics after the edit and would report it again.
-proc buffer_new_loads {inst} {
+proc buffer_new_loads {inst {all_loads 0}} {
   global block added
   set count 0
   foreach output [$inst getITerms] {
@@ -124,7 +125,7 @@ proc buffer_new_loads {inst} {
     }
     dict set ::buffered [$net getName] 1
     set loads [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && [dict exists $added [[$iterm getInst] getName]] ? $iterm : [continue]}
+      expr {[$iterm isInputSignal] && ($all_loads || [dict exists $added [[$iterm getInst] getName]]) ? $iterm : [continue]}
     }]
     if {[llength $loads] == 0} {
       puts "eco_repair: [$inst getName] is a start cell without new loads, left as it is"
@@ -168,7 +169,7 @@ if {$mode eq "func"} {
       }
       set master [stronger_master [$inst getMaster]]
       if {$master eq ""} {
-        puts "eco_repair: $name has no stronger size"
+        incr resized [buffer_new_loads $inst 1]
         continue
       }
       puts "eco_repair: $name from [[$inst getMaster] getName] to [$master getName]"
@@ -180,9 +181,9 @@ if {$mode eq "func"} {
     }
   }
 
-  # Repair setup by sizing and buffering the patch
+  # Repair setup by sizing and buffering the patch, with 0.3 ns for the routing that follows
   # Cloning and load splitting connect pins to held start nets (ODB-0373), so they are left out.
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05
 
