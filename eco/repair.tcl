@@ -181,9 +181,9 @@ if {$mode eq "func"} {
     }
   }
 
-  # Repair setup by sizing and buffering the patch, with 0.3 ns for the routing that follows
+  # Repair setup by sizing and buffering the patch
   # Cloning and load splitting connect pins to held start nets (ODB-0373), so they are left out.
-  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.05
 
