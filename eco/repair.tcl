@@ -182,8 +182,12 @@ if {$mode eq "func"} {
   }
 
   # Repair setup by sizing and buffering the patch
-  # Cloning and load splitting connect pins to held start nets (ODB-0373), so they are left out.
-  repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  # Cloning and load splitting connect pins to held start nets (ODB-0373), so they are left out. The repair can still
+  # stop on a buffer before a held start flop (ODB-0370); it then keeps what it did so far, says so, and sign-off
+  # judges the result.
+  if {[catch {repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal} message]} {
+    puts "eco_repair: setup repair stopped early: $message"
+  }
 }
 repair_timing -hold -hold_margin 0.05
 
