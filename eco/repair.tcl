@@ -189,7 +189,11 @@ if {$mode eq "func"} {
     puts "eco_repair: setup repair stopped early: $message"
   }
 }
-repair_timing -hold -hold_margin 0.05
+
+# Repair hold, which can stop in the same way
+if {[catch {repair_timing -hold -hold_margin 0.05} message]} {
+  puts "eco_repair: hold repair stopped early: $message"
+}
 
 # Release the held cells and nets
 foreach inst $held_cells {
