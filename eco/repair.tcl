@@ -110,7 +110,8 @@ proc find_inst {name} {
 
 # Move the new cells' loads of a held start driver behind a buffer of their own, or every load of a new driver
 # that has no stronger size
-# A start driver then carries its release 1.0 loads and the buffer's input. Each net is buffered once, because
+# A start driver then carries its release 1.0 loads and the buffer's input. A held start flop among the loads is
+# released for the move only, since its pin is on a changed net. Each net is buffered once, because
 # the timer keeps the net's extracted parasitics after the edit and would report it again.
 proc buffer_new_loads {inst {all_loads 0}} {
   global block added
@@ -137,8 +138,12 @@ proc buffer_new_loads {inst {all_loads 0}} {
     set x 0
     set y 0
     foreach iterm $loads {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
       $iterm disconnect
       $iterm connect $output_net
+      $load setDoNotTouch $held
       lassign [[$iterm getInst] getLocation] load_x load_y
       incr x $load_x
       incr y $load_y
