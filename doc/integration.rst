@@ -256,7 +256,12 @@ Hand-off views
 ==============
 
 Every view is built by the Makefile from a clean checkout. Paths are under
-``build/sdadc_dbe``.
+``build/sdadc_dbe`` for release 1.0. ``make monitor-eco`` builds the same
+views of release 1.1 under ``build/sdadc_dbe_1v1/work/sdadc_dbe``, with the
+same names, and its scan chain list there replaces release 1.0's. Release 1.1
+keeps release 1.0's pins, pin order and outline, which its sign-off checks
+against release 1.0's database. Its timing models and SPEF are written from
+its own database, so take every view of one release together.
 
 ==========================  ==============================================  ===================  ==========================================
 View                        Path                                            Make target          Content

@@ -135,3 +135,39 @@ record of each run that decided something sits beside this table.
      - 0
      - 293,688
      - r12-release.rst
+   * - r13
+     - post-route ECO of release 1.0 run twice again from r12's route.odb (scratch clones)
+     - +0.379
+     - 0.00
+     - +0.049
+     - 0
+     - not run
+     - 293,688
+     - r13-eco-repeat.rst
+   * - r14
+     - release 1.1 ECO trials on r12's final database, to a partial sign-off
+     - +0.093
+     - 0.00
+     - +0.049
+     - not recorded
+     - not run
+     - not recorded
+     - r14-monitor-eco-trials.rst
+   * - r15
+     - sign-off, release 1.0 rebuilt from a clean clone, equal to r12
+     - +0.379
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 293,688
+     - r15-release-1v1.rst
+   * - r15
+     - sign-off, release 1.1 by ECO (commit d88605a), not signed off
+     - -0.630
+     - -0.63
+     - +0.049
+     - 0
+     - 0
+     - 295,492
+     - r15-release-1v1.rst

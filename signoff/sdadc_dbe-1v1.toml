@@ -24,8 +24,8 @@ max = 600
 
 # Faults for the checks of the ECO stages
 [[fault]]
-name = "missing_start_register"
-build = "openroad -no_init -no_splash -exit -python tests/faults/missing_start_register.py build/sdadc_dbe/final.odb build/sdadc_dbe/final.odb"
-command = "openroad -no_init -no_splash -exit -python eco/patch_netlist.py --start build/sdadc_dbe/final.odb --netlist build/sdadc_dbe_1v1/work/sdadc_dbe/synth.v --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --output build/eco_fault/eco_patch.odb --changes build/eco_fault/eco_changes.txt"
+name = "unknown_start_register"
+build = "openroad -no_init -no_splash -exit -python tests/faults/unknown_start_register.py build/sdadc_dbe/final.odb build/sdadc_dbe/final.odb"
+command = "mkdir -p build/eco_fault && openroad -no_init -no_splash -exit -python eco/patch_netlist.py --start build/sdadc_dbe/final.odb --netlist build/sdadc_dbe_1v1/work/sdadc_dbe/synth.v --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --output build/eco_fault/eco_patch.odb --changes build/eco_fault/eco_changes.txt"
 says = "patch_netlist: FAIL start registers missing"
 needs = ["build/sdadc_dbe/final.odb", "build/sdadc_dbe_1v1/work/sdadc_dbe/synth.v"]

@@ -10,20 +10,62 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 ![Routed layout of run r12](runs/r12-routed.png)
 
-## Release 1.0
+| release 1.0, cells that the ECO removes in red (run r15) | release 1.1, cells that the ECO added in red (run r15) |
+|---|---|
+| ![Release 1.0 with the removed cells](runs/r15-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r15-release-1v1-added.png) |
+
+## Releases
+
+| release | what it is | commit of its figures | run |
+|---|---|---|---|
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15 | r12, r15 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database; **not signed off** | d88605a | r15 |
+
+### Release 1.0
 
 Release 1.0 is the block that run r12 built and signed off: `make signoff` from an empty build folder in a clean
-clone of commit 3e8c59f (record in `runs/r12-release.rst`). The commits after 3e8c59f change only documents, run
-records, generated tables and one fault script, so they leave every stage of the flow as r12 built it. On that
-build, `signoff run signoff/sdadc_dbe.toml --release` gives SIGNOFF PASS from this checkout, with the lock and the
-record compared, and every script of the project's own passes. The RTL and the outline were frozen at commit
-82280a0. One RTL change followed, in commit 6528951: the core's wait for a low request, which acts at no reset
-length that the specification allows, was removed and every check was run again.
+clone of commit 3e8c59f (record in `runs/r12-release.rst`). Its RTL (`rtl/`) and testbench (`tb/`) are frozen and
+lie in the locked copy that `signoff lock` compares. The RTL and the outline were frozen at commit 82280a0. One RTL
+change followed, in commit 6528951: the core's wait for a low request, which acts at no reset length that the
+specification allows, was removed and every check was run again.
+
+Run r15 rebuilt release 1.0 from an empty build in a clean clone (`make handoff` at commit b7cacef, then `make
+signoff`), and its final database is equal to r12's: `final.def`, `synth.v` and the SPEF files match byte for byte. The flow after the
+final database (hand-off views, own scripts and their faults) has changed since r12, and the stages up to the final
+database have not, so release 1.0 keeps its number.
+
+### Release 1.1
+
+Release 1.1 adds one change of function: CTRL[3], monitor_any_sign. While it is 1, every sample at +7 or -8
+continues a run of the stability monitor whatever its sign, so a modulator that swings between the two full-scale
+codes is caught. While it is 0 the block behaves exactly as release 1.0. `doc/interface.rst` (Registers) and
+`doc/specification.rst` (Stability monitor) describe it.
+
+The change is an ECO on release 1.0's routed database. The RTL, testbench and model changes are patches in `eco/`
+that `make eco-source` applies to a copy in `build/sdadc_dbe_1v1/project`, and `make monitor-eco` runs these
+stages on `build/sdadc_dbe/final.odb`, each saving its database in `build/sdadc_dbe_1v1/work/sdadc_dbe`:
+
+| stage | script | what it does |
+|---|---|---|
+| synthesis | `flow/synth.tcl` in the copy | resynthesizes the patched RTL with release 1.0's script and settings |
+| netlist patch | `eco/patch_netlist.py` | finds the changed sinks and new registers, copies their cones into the database, reusing every start net that z3 proves equal, and removes the gates left without loads |
+| scan | `eco/scan_join.py` | joins each new flop to a chain of its clock tree without a lockup latch and rebalances the chains (design review E1) |
+| placement and routing | `eco/route.tcl` | places the new cells with every start cell locked, routes the changed nets globally and in detail, repairs antennas |
+| repair | `eco/repair.tcl` | on the extracted patch, sizes new drivers, buffers new loads of start drivers, repairs setup and hold on new and changed nets only, in both modes |
+| final | `flow/finish.tcl` in the copy | fill, final database and netlists, then release 1.0's hand-off rules in the copy |
+
+`signoff/sdadc_dbe-1v1.toml` signs release 1.1 off with the same locked limits. Its `[frozen]` table
+(`eco/frozen.toml`, generated from the patch's record) starts from release 1.0's final database and keeps pins, pin
+order, outline, placement and the clock tree, with each removed cell and each new flop named. `make eco-signoff`
+runs that sign-off and every own script of release 1.0 again in the patched copy, whose build folder is the
+ECO's.
 
 ## Targets and measured results
 
-Every figure comes from run r12 at commit 3e8c59f. SRAM timing rests on the kit's typical-only views with a 10%
-derate, so every figure that involves an SRAM is an estimate.
+### Release 1.0
+
+Every figure comes from run r12 at commit 3e8c59f, and run r15 rebuilt the same final database. SRAM timing rests
+on the kit's typical-only views with a 10% derate, so every figure that involves an SRAM is an estimate.
 
 | target | limit | measured (run r12) | source |
 |---|---|---|---|
@@ -49,49 +91,104 @@ derate, so every figure that involves an SRAM is an estimate.
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt | reported | 102.9 mW, of which 65.7 mW in the SRAMs | signoff power |
 
+### Release 1.1
+
+Every figure comes from run r15 (`runs/r15-release-1v1.rst`), whose last `make eco-signoff` built release 1.1
+from release 1.0's final database at commit d88605a. Release 1.1 is **not signed off**: its sign-off
+configuration fails on one setup path and on slew and capacitance misses, all listed in `signoff/pending`.
+
+| target | limit | measured (run r15) | source |
+|---|---|---|---|
+| sign-off of release 1.1, func and shift, ss, tt and ff | SIGNOFF PASS | FAIL: setup and electrical, every other check passes | `signoff run signoff/sdadc_dbe-1v1.toml` |
+| setup at ss with 5% OCV | slack at least 0 | **-0.630 ns** at `u_stab_mon.hit_q` | signoff slack |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.049 ns (shift, ff), +0.061 ns (func, ff) | signoff slack |
+| slew, capacitance | Liberty and 1 ns | **75 pins over slew** (worst 2.649 ns) and **7 over capacitance** at ss | signoff electrical |
+| start cells moved by the ECO | 0 | 0 | signoff frozen, goal `cells_moved` |
+| cells added by the ECO | at most 600 | 459 (264 removed, 1,112 nets rerouted) | signoff frozen, goal `cells_added` |
+| pins, pin order, outline, placement, clock tree | kept, with the listed exceptions | kept | signoff frozen |
+| equivalence with the resynthesized patch | proved | proved | signoff equiv |
+| clk_core skew at ss, insertion | at most 0.6 ns, at most 3.5 ns | 0.425 ns (ff 0.192 ns), 3.051 ns | `flow/clock_report.tcl` on the ECO's build |
+| read registers after their macro clock | at most 0.1 ns, ss and ff | met | `flow/clock_report.tcl` on the ECO's build |
+| latency and interval | 284 cycles and 16, after every reset | 284 and 16 | testbench workload run |
+| hold buffers | under 8% of cell area | 0.64% (190 cells) | `flow/hold_report.py` on the ECO's build |
+| scan chains | within one flop, order as listed | 371 x5, 370 x3, 2,965 flops, every position as listed | `flow/check_floorplan.py`, `flow/scan_shift_sim.py` |
+| timing models against flat timing | within 30 ps, port and insertion arcs | met | `flow/model_check.py` on the ECO's build |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
+| power, workload at tt; static IR drop | reported; 2% | 103.0 mW; 0.06% | signoff power, ir |
+
 ## What is closed and what is open
 
-The block is **signed off** at release 1.0, and `signoff/pending` is empty. Closed with this release:
+Release 1.0 is **signed off**. Release 1.1 is built but **not signed off**: `signoff/pending` lists its setup miss
+(-0.630 ns at ss), its slew and capacitance misses, and the path report that fails on the same setup miss. Its
+other 28 sign-off checks pass, the frozen figures meet the ECO's targets, and every other own script passes on its
+build. `signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at
+commit d88605a (31 checks, lock, faults and record included), before the rows of release 1.1 entered
+`signoff/pending`; it was not run again after that. The release run of release 1.1 was not made, since its misses
+are open.
 
-- The routed clk_core tree meets the skew limit before the post-route ECO (0.461 ns at ss), and the ECO trims it
-  to 0.449 ns with four pads, which leaves 0.151 ns of the limit for later changes. Tree nodes keep clear of the
-  macros on the side of their sinks, heavy nodes have twins, and the tree is balanced again on the global route.
-  `runs/r07-global-route-balance.rst` to `runs/r12-release.rst` record how.
-- Every clock trunk, feeder and first-level net is within the kit's current rules at default width
-  (specification, section Clock tree).
-- The worst paths of each mode and the setup and hold slack around every SRAM are on record
-  (`runs/r12-release.rst`, `make path-report`).
-- Two of the three earlier surviving mutants are killed by the bench. The third, a FIR word-index reset value of
-  8, stays a listed survivor, because `make formal` proves that it changes no FIR output.
-- Each own sign-off script is seen to fail on a planted fault (`[[fault]]` in `signoff/sdadc_dbe.toml`).
-- The hand-off views, their checks and the integration notes are complete (`doc/integration.rst`).
+The cause of the misses: the repair stage sizes and buffers the patch on parasitics extracted before its own
+routing, and its estimate of the worst path (+0.018 ns) did not survive the final routing and extraction. The cone
+from the sample word through the any-sign run windows to `hit_q` is placed by the mean of its pins, which spreads
+it along the west half of the block (`runs/r15-release-1v1-added.png`).
+
+Closed with release 1.1:
+
+- CTRL.monitor_any_sign is specified, modelled, tested and built as an ECO on release 1.0's routed database
+  (design review E1 to E4). The patched tests fail on release 1.0's RTL in the resets, registers and monitor runs
+  and pass on the patched RTL.
+- The clock insertion arcs of the timing models carry the block's derates like the port arcs, and the model check
+  compares them with flat timing (72 rows a build, within 6 ps on release 1.0's views).
+- The stand-alone SDC generator uses documented timer commands only, and gives release 1.0's constraint files
+  byte for byte.
+- The scan shift simulation checks the position of every flop in every chain against the chain list, and a fault
+  that swaps two flops of one chain is caught (`[[fault]]` swap_chain_flops).
+- The rise of excepted endpoints from 550 (r06) to 708 (r12) is traced: the scan input bound in
+  `constraints/func.sdc` has no `-to`, so every antenna diode on a scan input net is an endpoint of both its
+  commands, and r12's routing put 121 diodes on four scan input nets where r06 had 42 on one. No functional
+  register, port or macro pin entered any exception, so no constraint was changed.
+- The specification states that the core side sees the request low after its own reset because of the reset
+  lengths (3 pclk + 2 clk_core cycles), now that no flop enforces it.
+- Release 1.0 rebuilds exactly on this machine: run r15's final database equals r12's, and two reruns of the
+  post-route ECO from r12's routed database gave byte-identical databases (`runs/r13-eco-repeat.rst`).
 
 Known weaknesses:
 
+- On another machine of the same kind a rebuild of release 1.0 padded 2 early leaves in the post-route ECO instead
+  of 4, and gave setup +0.357 ns (r12 +0.379), skew 0.450 / 0.193 ns at ss / ff (0.449 / 0.191), hold +0.0484 ns
+  (+0.0492) and 46,162 placed cells (46,160). The padding of `clock_tree::balance` decides on leaves that lie 0.26
+  and 0.45 ps from its window start, so a sub-picosecond difference before the ECO flips it. That machine's
+  databases were not available, so the first difference was not found, and a rebuild elsewhere can vary by that
+  much.
+- The netlist patch treats a sink whose cone does not reach a new register as unchanged when random simulation
+  agrees, because every change of this patch is a function of the new bit. The sign-off equivalence check proves
+  the whole netlist against the resynthesized patch.
+- Release 1.0's post-route ECO and release 1.1's repair stage time the nets that they change on the parasitics
+  extracted before them, and the buffers that they add on wire-load estimates, so their hold and setup repair is an
+  estimate that the sign-off timing then checks.
+- The new clk_core flop joins chain 2 where it adds the least wire among the shortest chains, which is 816 um of
+  scan wire, since the chains must stay within one flop.
+- The comment above the scan input bound in `constraints/func.sdc` says that it reaches only the chain heads' scan
+  inputs. It also reaches the antenna diodes on those nets. Editing the constraints would rebuild release 1.0, so
+  the comment stays until the next change of the constraints.
 - The balance at global routing adds 295 `clkbuf_2` pads. Its window end rose in each of its three rounds (3.086
   to 3.269 ns on the estimate), so the rounds partly chase the latest pin rather than converge on a fixed window.
   Placement estimates and the global route estimate misjudge routed clock subtrees by up to 0.36 ns, low in sparse
   areas and high in dense logic, and the 0.3 ns window is set from the runs r07 to r12.
-- The ECO's choices rest on the flow's own extraction. Nets that the ECO touches are timed without parasitics
-  until the next extraction, so its hold repair is an estimate that the sign-off timing then checks.
 - The proof of the FIR word-index mutant starts both copies from zeros and assumes that their delay-line macros
   return the same data 8 words apart. That power-up memory contents never reach an output rests on the fill
   counter and on the gate-level runs with random memory contents.
-- The scan stitch and the floorplan check hold chain length and continuity, but not the order within a chain that
-  `scan_chains.txt` lists.
-- The timing models carry no derate on their clock-insertion arcs, and the hand-off SDC generator calls internal
-  procedures of the installed sign-off constraint helper, so a change of that helper can stop it.
-- The sign-off record's count of excepted endpoints rose from 550 (r06) to 708 with the same 18 exceptions, whose
-  reach on the synthesized netlist is unchanged. The cause in the layout was not traced.
 - The kit's SRAM models print every access, and the bench cannot turn that off. Four-state simulation runs on
   the synthesized netlist with a run-time copy of the SRAM models, since Icarus cannot compile the kit's files
   as shipped.
 
 ## Hand-off views
 
-`make handoff` builds every view under `build/sdadc_dbe/`, and `doc/integration.rst` lists each with its path and
-what the chip's integrators need to know: pin positions, keep-outs, the clock reference of the port budgets with
-the pin-to-register insertion per corner, power, resets and scan.
+`make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, and `make monitor-eco` builds the same
+views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`. `doc/integration.rst`
+lists each with its path and what the chip's integrators need to know: pin positions, keep-outs, the clock
+reference of the port budgets with the pin-to-register insertion per corner, power, resets and scan. Take every
+view of one release together, since the timing models, SPEF, netlists and chain list follow the database.
 
 | view | path under `build/sdadc_dbe/` |
 |---|---|
@@ -112,13 +209,14 @@ the pin-to-register insertion per corner, power, resets and scan.
 | `tb/`, `tests/cases/` | self-checking testbench and the test vectors it reads, generated by `tests/cases/generate.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, scan and checks |
-| `signoff/` | sign-off configuration, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits and the list of open items (`pending`) |
+| `eco/` | release 1.1: RTL, model and testbench patches, ECO stage scripts and the generated frozen table |
 | `doc/` | specification, interface, review table, integration notes and skew schedule |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
 
-The flow needs the tools installed on this machine: Yosys with read_slang, SymbiYosys, OpenROAD, KLayout, Verilator,
+The flow needs the tools installed on this machine: Yosys with read_slang, SymbiYosys, z3, OpenROAD, KLayout, Verilator,
 Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM macros in `$PDK_ROOT`, and the
 `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
@@ -126,10 +224,12 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 20 min |
+| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for both releases (release 1.1 on its patched copy, with its model tests), the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 10 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` | about 75 min |
+| `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 35 min after `make handoff` |
+| `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 30 min |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 30 min |
 | `make formal` | proof that the FIR word-index mutant changes no FIR output, and the unchanged copy seen to fail | about 1 min |
 
 Results land in `build/`, which you can make a link to a cache folder; every stage reruns only when the
