@@ -62,9 +62,15 @@ Hold buffers                        0.65%             0.64%
 Excepted endpoints                  708               726
 ==================================  ================  ================
 
-Every own script passed on release 1.1's build except the path report, which fails on the same setup path: the
-scan shift with chain order (2,965 flops), the reset simulation of the patched netlist, the clock report at ss
-and ff, the hold-buffer report, the trunk current, the floorplan check, the abstract check and the model check.
+On release 1.1's build the path report fails on the same setup path, and the model check fails three
+comparisons::
+
+   model_check: FAIL in model apb_inputs setup at ss, tt
+   model_check: FAIL in model scan_outputs hold at ss
+
+(-74 ps and -38 ps for the APB inputs, -36 ps for the scan outputs, against 30 ps). Every other own script
+passed: the scan shift with chain order (2,965 flops), the reset simulation of the patched netlist, the clock
+report at ss and ff, the hold-buffer report, the trunk current, the floorplan check and the abstract check.
 
 The pictures ``r15-release-1v1-added.png`` (release 1.1, added cells in red) and ``r15-release-1v0-removed.png``
 (release 1.0, removed cells in red) show where the patch lies.
@@ -90,6 +96,5 @@ Not checked
 ===========
 
 - The release run of release 1.1, since its misses are open.
-- The model check on release 1.1's build had not finished when this record was written, and its result stands
-  in the run's log only.
+- The cause of the three model-check misses on release 1.1's build.
 - Why the repair's estimate and the final extraction differ by 0.65 ns at ``hit_q`` was not traced path by path.

@@ -112,7 +112,7 @@ configuration fails on one setup path and on slew and capacitance misses, all li
 | latency and interval | 284 cycles and 16, after every reset | 284 and 16 | testbench workload run |
 | hold buffers | under 8% of cell area | 0.64% (190 cells) | `flow/hold_report.py` on the ECO's build |
 | scan chains | within one flop, order as listed | 371 x5, 370 x3, 2,965 flops, every position as listed | `flow/check_floorplan.py`, `flow/scan_shift_sim.py` |
-| timing models against flat timing | within 30 ps, port and insertion arcs | met | `flow/model_check.py` on the ECO's build |
+| timing models against flat timing | within 30 ps, port and insertion arcs | **3 misses**: APB inputs setup at ss (74 ps) and tt (38 ps), scan outputs hold at ss (36 ps) | `flow/model_check.py` on the ECO's build |
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt; static IR drop | reported; 2% | 103.0 mW; 0.06% | signoff power, ir |
@@ -120,10 +120,10 @@ configuration fails on one setup path and on slew and capacitance misses, all li
 ## What is closed and what is open
 
 Release 1.0 is **signed off**. Release 1.1 is built but **not signed off**: `signoff/pending` lists its setup miss
-(-0.630 ns at ss), its slew and capacitance misses, and the path report that fails on the same setup miss. Its
-other 28 sign-off checks pass, the frozen figures meet the ECO's targets, and every other own script passes on its
-build. `signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at
-commit d88605a (31 checks, lock, faults and record included), before the rows of release 1.1 entered
+(-0.630 ns at ss), its slew and capacitance misses, the path report that fails on the same setup miss, and three
+comparisons of its timing models with flat timing that exceed 30 ps. Its other 28 sign-off checks pass, the frozen
+figures meet the ECO's targets, and every other own script passes on its build. `signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at
+commit f5d4262 (31 checks, lock, faults and record included), before the rows of release 1.1 entered
 `signoff/pending`; it was not run again after that. The release run of release 1.1 was not made, since its misses
 are open.
 
