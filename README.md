@@ -99,7 +99,7 @@ configuration fails on one setup path and on slew and capacitance misses, all li
 
 | target | limit | measured (run r15) | source |
 |---|---|---|---|
-| sign-off of release 1.1, func and shift, ss, tt and ff | SIGNOFF PASS | FAIL: setup and electrical, every other check passes | `signoff run signoff/sdadc_dbe-1v1.toml` |
+| sign-off of release 1.1, func and shift, ss, tt and ff | SIGNOFF PASS | FAIL on setup and electrical, and on faults, whose one fault then wrote to a missing folder; that fault, reworked, passes in `signoff run --only faults` on the same build; every other check passes | `signoff run signoff/sdadc_dbe-1v1.toml` |
 | setup at ss with 5% OCV | slack at least 0 | **-0.630 ns** at `u_stab_mon.hit_q` | signoff slack |
 | hold, func and shift, at ss, tt and ff | at least 0 | +0.049 ns (shift, ff), +0.061 ns (func, ff) | signoff slack |
 | slew, capacitance | Liberty and 1 ns | **75 pins over slew** (worst 2.649 ns) and **7 over capacitance** at ss | signoff electrical |
@@ -122,8 +122,9 @@ configuration fails on one setup path and on slew and capacitance misses, all li
 Release 1.0 is **signed off**. Release 1.1 is built but **not signed off**: `signoff/pending` lists its setup miss
 (-0.630 ns at ss), its slew and capacitance misses, the path report that fails on the same setup miss, and three
 comparisons of its timing models with flat timing that exceed 30 ps. Its other 28 sign-off checks pass, the frozen
-figures meet the ECO's targets, and every other own script passes on its build. `signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at
-commit f5d4262 (31 checks, lock, faults and record included), before the rows of release 1.1 entered
+figures meet the ECO's targets, and every other own script passes on its build.
+`signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at commit
+f5d4262 (31 checks, lock, faults and record included), before the rows of release 1.1 entered
 `signoff/pending`; it was not run again after that. The release run of release 1.1 was not made, since its misses
 are open.
 
