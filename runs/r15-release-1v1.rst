@@ -22,8 +22,9 @@ Every own script passed: the scan shift with chain order (8 chains, 2,963 flops)
 report at ss and ff, the hold-buffer report, the path report, the trunk current, the floorplan check, the abstract
 check, and the model check with the derated insertion arcs, all within 30 ps.
 
-``signoff run signoff/sdadc_dbe.toml --release`` on this build from the project checkout: SIGNOFF PASS, 31 checks, the lock, the faults (11 of 11) and the record
-included::
+``signoff run signoff/sdadc_dbe.toml --release`` on this build from the project checkout, at commit f5d4262 and
+again at ef75497 with the release 1.1 rows in ``signoff/pending``: SIGNOFF PASS, 31 checks, the lock, the faults (11 of
+11) and the record included::
 
    SIGNOFF PASS sdadc_dbe: 31 passed; not applicable: frozen, rebuilt, levels.
 

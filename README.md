@@ -123,10 +123,9 @@ Release 1.0 is **signed off**. Release 1.1 is built but **not signed off**: `sig
 (-0.630 ns at ss), its slew and capacitance misses, the path report that fails on the same setup miss, and three
 comparisons of its timing models with flat timing that exceed 30 ps. Its other 28 sign-off checks pass, the frozen
 figures meet the ECO's targets, and every other own script passes on its build.
-`signoff run signoff/sdadc_dbe.toml --release` gave SIGNOFF PASS on run r15's build from this checkout at commit
-f5d4262 (31 checks, lock, faults and record included), before the rows of release 1.1 entered
-`signoff/pending`; it was not run again after that. The release run of release 1.1 was not made, since its misses
-are open.
+`signoff run signoff/sdadc_dbe.toml --release` gives SIGNOFF PASS on run r15's build from this checkout (commit
+ef75497, with the rows of release 1.1 in `signoff/pending`): 31 checks, lock, faults and record included. The release
+run of release 1.1 was not made, since its misses are open.
 
 The cause of the misses: the repair stage sizes and buffers the patch on parasitics extracted before its own
 routing, and its estimate of the worst path (+0.018 ns) did not survive the final routing and extraction. The cone
