@@ -49,6 +49,9 @@ $(ECO_BUILD)/stamps/route: $(ECO_BUILD)/eco_scan.odb eco/route.tcl $(BACK_END_TC
 $(ECO_BUILD)/stamps/repair: $(ECO_BUILD)/eco_route.odb eco/repair.tcl flow/eco_extract.tcl flow/extract.tcl \
   $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
 	$(stamp)
+$(ECO_BUILD)/stamps/close: $(ECO_BUILD)/eco_repair.odb eco/close.tcl flow/eco_extract.tcl flow/extract.tcl \
+  flow/antennas.tcl $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
 $(ECO_BUILD)/stamps/final: $(ECO_BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
 
@@ -80,7 +83,7 @@ $(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/stamps/route
 	(cd $(ECO_TREE) && THREADS=$(THREADS) $(OPENROAD) eco/route.tcl) 2>&1 | tee $(ECO_LOGS)/eco_route.log
 
 # Extract the routed patch, then repair setup and hold on the new and changed nets in each mode
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/repair
+$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/stamps/repair
 	@mkdir -p $(ECO_BUILD)/eco
 	@for corner in ss ff; do \
 	  (cd $(ECO_TREE) && EXTRACT_DATABASE=build/$(DESIGN)/eco_route.odb CORNER=$$corner \
@@ -89,6 +92,28 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/repair
 	done
 	(cd $(ECO_TREE) && ECO_MODE=func THREADS=$(THREADS) $(OPENROAD) eco/repair.tcl) 2>&1 | tee $(ECO_LOGS)/eco_repair_func.log
 	(cd $(ECO_TREE) && ECO_MODE=shift THREADS=$(THREADS) $(OPENROAD) eco/repair.tcl) 2>&1 | tee $(ECO_LOGS)/eco_repair_shift.log
+
+# Close the routed ECO in two rounds, each on the parasitics extracted from the last one's database
+# A round repairs slew and capacitance net by net, then setup and hold, and routes its changes. The repair stage
+# sizes on parasitics from before its own routing, so its result still misses, and one round left 23 pins over
+# their slew limit.
+ECO_ROUNDS := 1:eco_repair:eco_close1 2:eco_close1:eco
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/stamps/close
+	@for round in $(ECO_ROUNDS); do \
+	  set -- $$(echo $$round | tr : ' '); \
+	  for corner in ss ff; do \
+	    (cd $(ECO_TREE) && EXTRACT_DATABASE=build/$(DESIGN)/$$2.odb CORNER=$$corner \
+	      SPEF=build/$(DESIGN)/eco/$${2}_$$corner.spef $(OPENROAD) flow/eco_extract.tcl) 2>&1 \
+	      | tee $(ECO_LOGS)/eco_extract_$${2}_$$corner.log | tail -1 || exit 1; \
+	  done; \
+	  for mode in func shift; do \
+	    echo "eco: closing round $$1, $$mode mode, from $$2.odb"; \
+	    (cd $(ECO_TREE) && ECO_ROUND=$$1 ECO_INPUT=$$2 ECO_OUTPUT=$$3 ECO_MODE=$$mode THREADS=$(THREADS) \
+	      $(OPENROAD) eco/close.tcl) > $(ECO_LOGS)/eco_close$${1}_$$mode.log 2>&1 || exit 1; \
+	    grep -E "^(eco_close|timing):" $(ECO_LOGS)/eco_close$${1}_$$mode.log; \
+	  done; \
+	done
+	@test -f $@
 
 # Fill, final database and netlists, as release 1.0's last stage
 # The views are made in the tree with the final database held old, so remove those of an earlier database first.
@@ -102,7 +127,8 @@ ECO_MAKE := $(MAKE) --no-print-directory -C $(ECO_TREE) -f $(CURDIR)/Makefile -o
 monitor-eco: $(ECO_BUILD)/final.odb
 	$(ECO_MAKE) handoff final-image
 	$(OPENROAD) -python eco/image.py --database $(ECO_BUILD)/final.odb --output $(ECO_BUILD)/eco_added.png \
-	  --changes $(addprefix $(ECO_BUILD)/,eco_changes.txt eco_repair_func.txt eco_repair_shift.txt) 2>&1 \
+	  --changes $(addprefix $(ECO_BUILD)/,eco_changes.txt eco_repair_func.txt eco_repair_shift.txt \
+	    eco_close1_func.txt eco_close1_shift.txt eco_close2_func.txt eco_close2_shift.txt) 2>&1 \
 	  | tee $(ECO_LOGS)/eco_image.log
 	$(OPENROAD) -python eco/image.py --database $(BUILD)/final.odb --output $(ECO_BUILD)/eco_removed.png \
 	  --changes $(ECO_BUILD)/eco_changes.txt --kind removed 2>&1 | tee -a $(ECO_LOGS)/eco_image.log

@@ -276,4 +276,4 @@ repair_routed_antennas eco_repair
 global_connect
 release_cells
 report_design_area
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_repair.odb

@@ -129,7 +129,8 @@ abstract-check:
 # Timing models against the flat block, per port group, mode and corner
 model-check:
 	@mkdir -p $(LOGS)
-	$(PYTHON) flow/model_check.py --handoff $(HANDOFF) --work build/model_check 2>&1 | tee $(LOGS)/model_check.log
+	$(PYTHON) flow/model_check.py --database $(BUILD)/final.odb --handoff $(HANDOFF) --work build/model_check 2>&1 \
+	  | tee $(LOGS)/model_check.log
 
 # Figures of the integration notes, from the hand-off views, the model check and the last sign-off run
 # RUN names the run that built them, as in runs/.

@@ -17,12 +17,16 @@ PARALLEL = 2
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--handoff", default="build/sdadc_dbe/handoff")
+parser.add_argument("--database", default="build/sdadc_dbe/final.odb")
 parser.add_argument("--work", default="build/model_check")
 parser.add_argument("--openroad", default="openroad")
 parser.add_argument("--sta", default="sta")
 arguments = parser.parse_args()
 
+# Take the flat database from the command line. In release 1.1's patched tree this script resolves to the
+# project checkout, whose settings name release 1.0's database.
 root = pathlib.Path(__file__).resolve().parent.parent
+database = pathlib.Path(arguments.database).resolve()
 handoff = pathlib.Path(arguments.handoff).resolve()
 work = pathlib.Path(arguments.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
@@ -34,7 +38,7 @@ def model(mode, corner, side):
 
 
 # Check that every input exists
-inputs = [handoff / f"{design}.v"]
+inputs = [database, handoff / f"{design}.v"]
 for corner in CORNERS:
     inputs.append(handoff / f"{design}_{corner}.spef")
     for mode in MODES:
@@ -93,7 +97,8 @@ for session in sessions:
     side, mode, corner = session
     while len(running) >= PARALLEL:
         finish(*running.pop(0))
-    environment = {"CORNER": corner, "MODE": mode, "SIDE": side, "HANDOFF_DIR": str(handoff), "WORK_DIR": str(work),
+    environment = {"CORNER": corner, "MODE": mode, "SIDE": side, "DATABASE": str(database),
+                   "HANDOFF_DIR": str(handoff), "WORK_DIR": str(work),
                    "MODEL_EARLY": str(model(mode, corner, "early")), "MODEL_LATE": str(model(mode, corner, "late"))}
     log = open(work / f"{side}_{mode}_{corner}.log", "w")
     # Time the flat block in OpenROAD, which reads the database, and the model in OpenSTA

@@ -10,7 +10,7 @@ set work_dir $::env(WORK_DIR)
 if {$side in {flat standalone}} {
 
   # Time the routed block as sign-off does, on the mode's constraints or their stand-alone copy
-  read_db $build_dir/final.odb
+  read_db $::env(DATABASE)
   set corners [list $corner]
   source $project_root/flow/libraries.tcl
   set_thread_count 2
