@@ -277,7 +277,10 @@ check that covers it.
      - Goals only on ``cells_moved`` and ``cells_added``. ``make
        eco-signoff`` runs every own script again in the patched tree, whose
        build folder is the ECO's, and a miss there is listed in
-       signoff/pending under the project's own key.
+       signoff/pending under the project's own key. The model check takes
+       its flat database as an argument, since in the patched tree its
+       script resolves to the project checkout, whose settings name release
+       1.0's database (run r16).
      - The own-script loop of ``make signoff`` on both builds
    * - E4
      - low
