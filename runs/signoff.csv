@@ -16,16 +16,16 @@ sdadc_dbe,timed_endpoints,12721
 sdadc_dbe,wire_length_um,1.66828e+06
 sdadc_dbe-1v1,bench_cycles_per_sample,16
 sdadc_dbe-1v1,bench_latency_cycles,284
-sdadc_dbe-1v1,cell_area_um2,295492
+sdadc_dbe-1v1,cell_area_um2,295714
 sdadc_dbe-1v1,core_area_um2,3.94506e+06
 sdadc_dbe-1v1,die_area_um2,4.03201e+06
 sdadc_dbe-1v1,excepted_endpoints,726
 sdadc_dbe-1v1,exceptions,18
-sdadc_dbe-1v1,hold_slack_ns,0.048781
+sdadc_dbe-1v1,hold_slack_ns,0.048484
 sdadc_dbe-1v1,max_delays_ns,12
 sdadc_dbe-1v1,period_ns,12.698
-sdadc_dbe-1v1,power_mw,103.033
-sdadc_dbe-1v1,setup_slack_ns,-0.629571
+sdadc_dbe-1v1,power_mw,103.037
+sdadc_dbe-1v1,setup_slack_ns,0.100021
 sdadc_dbe-1v1,synth_cells,40546
 sdadc_dbe-1v1,timed_endpoints,12729
-sdadc_dbe-1v1,wire_length_um,1.70961e+06
+sdadc_dbe-1v1,wire_length_um,1.70849e+06
