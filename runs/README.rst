@@ -171,3 +171,30 @@ record of each run that decided something sits beside this table.
      - 0
      - 295,492
      - r15-release-1v1.rst
+   * - r16
+     - release 1.1 closing-round trials on r15's ECO build, to a sign-off without the record
+     - +0.100
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 295,714
+     - r16-closing-trials.rst
+   * - r17
+     - sign-off, release 1.0 rebuilt from a clean clone, equal to r12
+     - +0.379
+     - 0.00
+     - +0.049
+     - 0
+     - 0
+     - 293,688
+     - r17-release-1v1.rst
+   * - r17
+     - sign-off, release 1.1 by ECO with two closing rounds (commit ad90d2f)
+     - +0.100
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 295,714
+     - r17-release-1v1.rst

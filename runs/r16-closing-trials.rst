@@ -17,8 +17,8 @@ hold on the changed nets, legalizes with the start cells locked and routes what 
 A first version of the round, on r15's repair database, timed the patch at -0.630 ns like sign-off, and then:
 
 - gave 21 nets a stronger new driver or a ``buf_6`` beside a start driver, whose far loads it takes over;
-- repaired setup by resizing 9 cells (estimate +0.155 ns), and put 6 resized start cells back to their size,
-  because the new one overlapped a neighbour or the cell has no changed net;
+- repaired setup by resizing 9 cells (estimate +0.155 ns), 6 of them start cells, and put all 6 back to their
+  size, since each new size overlapped a neighbour;
 - added 15 cells, resized 5, and routed 127 nets again.
 
 Its database timed at +0.100 ns at ss (the worst path is release 1.0's FIR path from
@@ -26,7 +26,9 @@ Its database timed at +0.100 ns at ss (the worst path is release 1.0's FIR path 
 over the slew limit. One of them was on a driver that the round had "raised" from ``o21ai_0`` to ``o21ai_0``,
 since any size of at least twice 0 passed as stronger. A second round left one net (4 pins) over, loaded by a driver that the
 round itself had made stronger. Each round now picks the next size above, repeats its electrical pass up to three
-times, and the stage runs two rounds.
+times, and the stage runs two rounds. A resized start cell now takes the largest size between its new and its
+release 1.0 one that fits in place, and keeps its size where it has no changed net, since the repair is limited
+to the changed nets.
 
 With those changes ``make monitor-eco`` rebuilt the ECO from the repair stage on, which gave the same repair
 database as r15::
@@ -38,8 +40,8 @@ database as r15::
    timing: ss setup worst slack 0.100 ns, total negative slack 0.00 ns
    eco_close: 1 added, 0 resized, 0 moved, 2 nets to route again
 
-Of the 8 cells that the first round's setup repair resized, only ``_71661_`` kept its new size (``nor2_2``, in
-place). Sign-off of that build, from the project checkout::
+Of the 6 start cells that the first round's setup repair resized, only ``_71661_`` kept a new size, ``nor2_2``
+in place of the repair's ``nor2_4``. Sign-off of that build, from the project checkout::
 
    PASS  frozen       6 of 6 items passed
    PASS  goals        7 of 7 items passed

@@ -10,16 +10,16 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 ![Routed layout of run r12](runs/r12-routed.png)
 
-| release 1.0, cells that the ECO removes in red (run r15) | release 1.1, cells that the ECO added in red (run r15) |
+| release 1.0, cells that the ECO removes in red (run r17) | release 1.1, cells that the ECO added in red (run r17) |
 |---|---|
-| ![Release 1.0 with the removed cells](runs/r15-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r15-release-1v1-added.png) |
+| ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
 
 ## Releases
 
 | release | what it is | commit of its figures | run |
 |---|---|---|---|
-| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15 | r12, r15 |
-| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database; **not signed off** | d88605a | r15 |
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15 and r17 | r12, r15, r17 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f | r17 |
 
 ### Release 1.0
 
@@ -29,10 +29,10 @@ lie in the locked copy that `signoff lock` compares. The RTL and the outline wer
 change followed, in commit 6528951: the core's wait for a low request, which acts at no reset length that the
 specification allows, was removed and every check was run again.
 
-Run r15 rebuilt release 1.0 from an empty build in a clean clone (`make handoff` at commit b7cacef, then `make
-signoff`), and its final database is equal to r12's: `final.def`, `synth.v` and the SPEF files match byte for byte. The flow after the
-final database (hand-off views, own scripts and their faults) has changed since r12, and the stages up to the final
-database have not, so release 1.0 keeps its number.
+Runs r15 and r17 rebuilt release 1.0 from an empty build in a clean clone, and each final database is equal to
+r12's: `final.def` and `synth.v` match byte for byte, and so do the SPEF files but for their date line. The flow
+after the final database (hand-off views, own scripts and their faults) has changed since r12, and the stages up
+to the final database have not, so release 1.0 keeps its number.
 
 ### Release 1.1
 
@@ -52,6 +52,7 @@ stages on `build/sdadc_dbe/final.odb`, each saving its database in `build/sdadc_
 | scan | `eco/scan_join.py` | joins each new flop to a chain of its clock tree without a lockup latch and rebalances the chains (design review E1) |
 | placement and routing | `eco/route.tcl` | places the new cells with every start cell locked, routes the changed nets globally and in detail, repairs antennas |
 | repair | `eco/repair.tcl` | on the extracted patch, sizes new drivers, buffers new loads of start drivers, repairs setup and hold on new and changed nets only, in both modes |
+| closing, two rounds | `eco/close.tcl` | on the parasitics extracted from the last database, repairs slew and capacitance net by net, then setup and hold on the changed nets, with start cells resized only where the new size fits in place, and routes what changed |
 | final | `flow/finish.tcl` in the copy | fill, final database and netlists, then release 1.0's hand-off rules in the copy |
 
 `signoff/sdadc_dbe-1v1.toml` signs release 1.1 off with the same locked limits. Its `[frozen]` table
@@ -64,8 +65,9 @@ ECO's.
 
 ### Release 1.0
 
-Every figure comes from run r12 at commit 3e8c59f, and run r15 rebuilt the same final database. SRAM timing rests
-on the kit's typical-only views with a 10% derate, so every figure that involves an SRAM is an estimate.
+Every figure comes from run r12 at commit 3e8c59f, and runs r15 and r17 rebuilt the same final database. SRAM
+timing rests on the kit's typical-only views with a 10% derate, so every figure that involves an SRAM is an
+estimate.
 
 | target | limit | measured (run r12) | source |
 |---|---|---|---|
@@ -79,7 +81,7 @@ on the kit's typical-only views with a 10% derate, so every figure that involves
 | hold buffers | under 8% of cell area | 0.65% (190 cells) | `flow/hold_report.py` |
 | clock trunk current | the kit's average and RMS rules | 88% of the RMS rule at most | `flow/trunk_current.tcl` |
 | port budgets (west, east, APB, scan) | per the specification | met in both modes | signoff sdc, slack, clocks |
-| timing models against flat timing | within 30 ps | within 23 ps, every port group, ss, tt and ff | `flow/model_check.py` |
+| timing models against flat timing | within 30 ps | within 23 ps, every port group and insertion arc, ss, tt and ff | `flow/model_check.py` |
 | latency, west to east | at most 320 cycles, fixed | 284 cycles after every reset | testbench workload run |
 | output interval | 16 cycles | 16 | testbench workload run |
 | static IR drop | 2% per rail | 0.06% (1.1 mV) | signoff ir |
@@ -93,44 +95,36 @@ on the kit's typical-only views with a 10% derate, so every figure that involves
 
 ### Release 1.1
 
-Every figure comes from run r15 (`runs/r15-release-1v1.rst`), whose last `make eco-signoff` built release 1.1
-from release 1.0's final database at commit d88605a. Release 1.1 is **not signed off**: its sign-off
-configuration fails on one setup path and on slew and capacitance misses, all listed in `signoff/pending`.
+Every figure comes from run r17 (`runs/r17-release-1v1.rst`), whose `make signoff` built release 1.1 from release
+1.0's final database at commit ad90d2f. SRAM timing rests on the same typical-only views as release 1.0.
 
-| target | limit | measured (run r15) | source |
+| target | limit | measured (run r17) | source |
 |---|---|---|---|
-| sign-off of release 1.1, func and shift, ss, tt and ff | SIGNOFF PASS | FAIL on setup and electrical, and on faults, whose one fault then wrote to a missing folder; that fault, reworked, passes in `signoff run --only faults` on the same build; every other check passes | `signoff run signoff/sdadc_dbe-1v1.toml` |
-| setup at ss with 5% OCV | slack at least 0 | **-0.630 ns** at `u_stab_mon.hit_q` | signoff slack |
-| hold, func and shift, at ss, tt and ff | at least 0 | +0.049 ns (shift, ff), +0.061 ns (func, ff) | signoff slack |
-| slew, capacitance | Liberty and 1 ns | **75 pins over slew** (worst 2.649 ns) and **7 over capacitance** at ss | signoff electrical |
+| sign-off of release 1.1, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/sdadc_dbe-1v1.toml` |
+| setup at ss with 5% OCV | slack at least 0 | +0.100 ns | signoff slack |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.048 ns (shift, ff), +0.061 ns (func, ff) | signoff slack |
+| slew, capacitance, fanout | Liberty and 1 ns | no miss | signoff electrical |
 | start cells moved by the ECO | 0 | 0 | signoff frozen, goal `cells_moved` |
-| cells added by the ECO | at most 600 | 459 (264 removed, 1,112 nets rerouted) | signoff frozen, goal `cells_added` |
+| cells added by the ECO | at most 600 | 475 (264 removed, 1 start cell resized in place, 1,151 nets rerouted) | signoff frozen, goal `cells_added` |
 | pins, pin order, outline, placement, clock tree | kept, with the listed exceptions | kept | signoff frozen |
 | equivalence with the resynthesized patch | proved | proved | signoff equiv |
-| clk_core skew at ss, insertion | at most 0.6 ns, at most 3.5 ns | 0.425 ns (ff 0.192 ns), 3.051 ns | `flow/clock_report.tcl` on the ECO's build |
-| read registers after their macro clock | at most 0.1 ns, ss and ff | met | `flow/clock_report.tcl` on the ECO's build |
+| clk_core skew at ss, insertion | at most 0.6 ns, at most 3.5 ns | 0.426 ns (ff 0.191 ns), 3.048 ns | `flow/clock_report.tcl` on the ECO's build |
+| read registers after their macro clock | at most 0.1 ns, ss and ff | margin 0.055 ns (ss), 0.072 ns (ff) | `flow/clock_report.tcl` on the ECO's build |
 | latency and interval | 284 cycles and 16, after every reset | 284 and 16 | testbench workload run |
 | hold buffers | under 8% of cell area | 0.64% (190 cells) | `flow/hold_report.py` on the ECO's build |
 | scan chains | within one flop, order as listed | 371 x5, 370 x3, 2,965 flops, every position as listed | `flow/check_floorplan.py`, `flow/scan_shift_sim.py` |
-| timing models against flat timing | within 30 ps, port and insertion arcs | **3 misses**: APB inputs setup at ss (74 ps) and tt (38 ps), scan outputs hold at ss (36 ps) | `flow/model_check.py` on the ECO's build |
+| timing models against flat timing | within 30 ps, port and insertion arcs | within 15 ps, every port group and insertion arc, ss, tt and ff | `flow/model_check.py` on the ECO's build |
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| cells | reported | 40,546 at synthesis, 46,416 placed, 295,714 um² | signoff size, placement |
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt; static IR drop | reported; 2% | 103.0 mW; 0.06% | signoff power, ir |
 
 ## What is closed and what is open
 
-Release 1.0 is **signed off**. Release 1.1 is built but **not signed off**: `signoff/pending` lists its setup miss
-(-0.630 ns at ss), its slew and capacitance misses, the path report that fails on the same setup miss, and three
-comparisons of its timing models with flat timing that exceed 30 ps. Its other 28 sign-off checks pass, the frozen
-figures meet the ECO's targets, and every other own script passes on its build.
-`signoff run signoff/sdadc_dbe.toml --release` gives SIGNOFF PASS on run r15's build from this checkout (commit
-ef75497, with the rows of release 1.1 in `signoff/pending`): 31 checks, lock, faults and record included. The release
-run of release 1.1 was not made, since its misses are open.
-
-The cause of the misses: the repair stage sizes and buffers the patch on parasitics extracted before its own
-routing, and its estimate of the worst path (+0.018 ns) did not survive the final routing and extraction. The cone
-from the sample word through the any-sign run windows to `hit_q` is placed by the mean of its pins, which spreads
-it along the west half of the block (`runs/r15-release-1v1-added.png`).
+Both releases are **signed off**. Run r17 built them from a clean clone (`make handoff`, then `make signoff`), and
+`signoff run --release` gives SIGNOFF PASS on each configuration from this checkout, lock, faults and record
+included (commit 1fb2004 on run r17's build): 31 checks for release 1.0 and 33 for release 1.1. Every own script
+passes on both builds. Nothing is open, so the repository has no `signoff/pending`.
 
 Closed with release 1.1:
 
@@ -149,8 +143,14 @@ Closed with release 1.1:
   register, port or macro pin entered any exception, so no constraint was changed.
 - The specification states that the core side sees the request low after its own reset because of the reset
   lengths (3 pclk + 2 clk_core cycles), now that no flop enforces it.
-- Release 1.0 rebuilds exactly on this machine: run r15's final database equals r12's, and two reruns of the
-  post-route ECO from r12's routed database gave byte-identical databases (`runs/r13-eco-repeat.rst`).
+- Release 1.0 rebuilds exactly on this machine: the final databases of runs r15 and r17 equal r12's, and two
+  reruns of the post-route ECO from r12's routed database gave byte-identical databases
+  (`runs/r13-eco-repeat.rst`).
+- The ECO closes in two rounds on the routed database, each on the parasitics extracted from the last one
+  (`eco/close.tcl`, `runs/r16-closing-trials.rst`). Run r15's setup miss at `hit_q` (-0.630 ns) and its slew and
+  capacitance misses are gone.
+- The model check times the database that make gives it. On run r15's build of release 1.1 it had timed release
+  1.0's database against release 1.1's views. With the right database its three misses there are gone.
 
 Known weaknesses:
 
@@ -163,9 +163,16 @@ Known weaknesses:
 - The netlist patch treats a sink whose cone does not reach a new register as unchanged when random simulation
   agrees, because every change of this patch is a function of the new bit. The sign-off equivalence check proves
   the whole netlist against the resynthesized patch.
-- Release 1.0's post-route ECO and release 1.1's repair stage time the nets that they change on the parasitics
-  extracted before them, and the buffers that they add on wire-load estimates, so their hold and setup repair is an
-  estimate that the sign-off timing then checks.
+- Release 1.0's post-route ECO, release 1.1's repair stage and each closing round time the nets that they change
+  on the parasitics extracted before them, and the buffers that they add on wire-load estimates, so their repair is
+  an estimate that the next round's extraction or the sign-off timing then checks. The ECO runs a fixed two rounds,
+  so a miss that the second round leaves stands until sign-off reports it.
+- A closing round puts a start cell that its setup repair resized back to the largest size that fits in place,
+  or to its release 1.0 size if it has no changed net. Of the 6 start cells that run r17's first round resized,
+  one kept a new size.
+- The scan join moves `select_delayed2[0][3]` from the end of chain 5 to the end of chain 6, behind
+  `coefficients[3][14]`, and that flop's output then carries 29.9 fF in place of 11.5 fF. It lies on release 1.0's
+  worst FIR path, which falls from +0.393 to +0.100 ns and is release 1.1's worst setup path.
 - The new clk_core flop joins chain 2 where it adds the least wire among the shortest chains, which is 816 um of
   scan wire, since the chains must stay within one flop.
 - The comment above the scan input bound in `constraints/func.sdc` says that it reaches only the chain heads' scan
@@ -209,7 +216,7 @@ view of one release together, since the timing models, SPEF, netlists and chain 
 | `tb/`, `tests/cases/` | self-checking testbench and the test vectors it reads, generated by `tests/cases/generate.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, scan and checks |
-| `signoff/` | sign-off configurations of both releases, their shared settings, locked limits and the list of open items (`pending`) |
+| `signoff/` | sign-off configurations of both releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
 | `eco/` | release 1.1: RTL, model and testbench patches, ECO stage scripts and the generated frozen table |
 | `doc/` | specification, interface, review table, integration notes and skew schedule |
 | `runs/` | table of runs, run records, layout pictures |
@@ -227,9 +234,9 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 | `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for both releases (release 1.1 on its patched copy, with its model tests), the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 10 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
-| `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 35 min after `make handoff` |
-| `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 30 min |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 30 min |
+| `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
+| `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 25 min |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min |
 | `make formal` | proof that the FIR word-index mutant changes no FIR output, and the unchanged copy seen to fail | about 1 min |
 
 Results land in `build/`, which you can make a link to a cache folder; every stage reruns only when the
