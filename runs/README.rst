@@ -198,3 +198,12 @@ record of each run that decided something sits beside this table.
      - 0
      - 295,714
      - r17-release-1v1.rst
+   * - r18
+     - one make signoff of both releases from a clean clone (commit db78261)
+     - +0.379 / +0.100
+     - 0.00
+     - +0.049 / +0.048
+     - 0
+     - 0
+     - 293,688 / 295,714
+     - r18-clean-signoff.rst

@@ -18,8 +18,8 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 | release | what it is | commit of its figures | run |
 |---|---|---|---|
-| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15 and r17 | r12, r15, r17 |
-| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f | r17 |
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17 and r18 | r12, r15, r17, r18 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18 | r17, r18 |
 
 ### Release 1.0
 
@@ -124,7 +124,9 @@ Every figure comes from run r17 (`runs/r17-release-1v1.rst`), whose `make signof
 Both releases are **signed off**. Run r17 built them from a clean clone (`make handoff`, then `make signoff`), and
 `signoff run --release` gives SIGNOFF PASS on each configuration from this checkout, lock, faults and record
 included (commit 1fb2004 on run r17's build): 31 checks for release 1.0 and 33 for release 1.1. Every own script
-passes on both builds. Nothing is open, so the repository has no `signoff/pending`.
+passes on both builds. Run r18 then ran one `make signoff` from a clean clone of commit db78261, which built and
+signed off both releases with every own script and the record check, and ended with status 0 in 2 h 16 min
+(`runs/r18-clean-signoff.rst`). Nothing is open, so the repository has no `signoff/pending`.
 
 Closed with release 1.1:
 
