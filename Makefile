@@ -1,7 +1,19 @@
 # sdadc_dbe build
 
 DESIGN := sdadc_dbe
-BUILD := build/$(DESIGN)
+
+# Settings, build folder and RTL of the release being built
+# Release 1.0 uses the defaults. Another release names its own settings file, which the flow's scripts then read
+# through FLOW_SETTINGS, and its own build folder and RTL.
+SETTINGS ?= flow/settings.tcl
+BUILD_NAME ?= $(DESIGN)
+RTL_DIR ?= rtl
+BUILD := build/$(BUILD_NAME)
+SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
+FLOORPLAN_CHECK ?= flow/check_floorplan.py
+ifneq ($(SETTINGS),flow/settings.tcl)
+export FLOW_SETTINGS := $(SETTINGS)
+endif
 LOGS := $(BUILD)/logs
 SRAM_ROOT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -15,8 +27,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-RTL := $(sort $(wildcard rtl/*.sv))
-SETTINGS := flow/settings.tcl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 VIEWS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lef $(BUILD)/views/$(macro)_TT_1p8V_25C.lib)
 
 .PHONY: all views synth floorplan global_place scan place ci-flow image final-image clean FORCE
@@ -32,15 +43,15 @@ endef
 
 $(BUILD)/stamps/views: flow/views.py FORCE
 	$(stamp)
-$(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/abc_delay.script $(SETTINGS) $(BUILD)/stamps/views FORCE
+$(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/abc_delay.script $(SETTINGS_FILES) $(BUILD)/stamps/views FORCE
 	$(stamp)
-$(BUILD)/stamps/floorplan: $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/libraries.tcl $(SETTINGS) FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/libraries.tcl $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/scan: $(BUILD)/global_place.odb flow/scan_stitch.py $(SETTINGS) FORCE
+$(BUILD)/stamps/scan: $(BUILD)/global_place.odb flow/scan_stitch.py $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS) constraints/func.sdc FORCE
+$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc FORCE
 	$(stamp)
 FORCE:
 
@@ -160,7 +171,7 @@ reset-sim: $(BUILD)/synth.v
 
 # Floorplan and scan targets on the final database
 floorplan-check: $(BUILD)/final.odb
-	$(OPENROAD) -python flow/check_floorplan.py $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_floorplan_final.log
+	$(OPENROAD) -python $(FLOORPLAN_CHECK) $(BUILD)/final.odb 2>&1 | tee $(LOGS)/check_floorplan_final.log
 
 # Whole sign-off of release 1.0, then the project's own checks, then the same for release 1.1
 # Every one runs, and any miss fails the target.

@@ -1,6 +1,6 @@
 # Monitor ECO closing round
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] .. flow settings.tcl]}]
 source $project_root/flow/report.tcl
 source $project_root/flow/antennas.tcl
 set mode $::env(ECO_MODE)

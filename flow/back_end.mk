@@ -3,7 +3,7 @@
 THREADS ?= 8
 HANDOFF := $(BUILD)/handoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
-BACK_END_TCL := flow/sram_clocks.tcl flow/report.tcl flow/libraries.tcl $(SETTINGS)
+BACK_END_TCL := flow/sram_clocks.tcl flow/report.tcl flow/libraries.tcl $(SETTINGS_FILES)
 ECO_TCL := flow/eco.tcl flow/eco_extract.tcl flow/extract.tcl flow/antennas.tcl flow/clock_tree.tcl flow/skew_schedule.tcl \
   $(BACK_END_TCL)
 CORNERS := ss tt ff

@@ -15,7 +15,7 @@ arguments = parser.parse_args()
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString(f"source {pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
+design.evalTclString(f"source {os.environ.get('FLOW_SETTINGS') or pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
 
 
 def setting(name):

@@ -1,5 +1,6 @@
 """Floorplan and scan targets of sdadc_dbe, held against a placed database"""
 
+import os
 import pathlib
 import re
 import sys
@@ -13,7 +14,7 @@ if len(sys.argv) != 2:
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString(f"source {pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
+design.evalTclString(f"source {os.environ.get('FLOW_SETTINGS') or pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
 
 
 def setting(name):

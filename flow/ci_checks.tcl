@@ -1,6 +1,6 @@
 # Flow checks on the globally placed design, one mode per run
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set mode $::env(CHECK_MODE)
 set database $::env(CHECK_DATABASE)
 read_db $database

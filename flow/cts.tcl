@@ -1,6 +1,6 @@
 # Clock tree
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/sram_clocks.tcl
 source $project_root/flow/clock_tree.tcl
 source $project_root/flow/report.tcl

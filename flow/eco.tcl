@@ -1,6 +1,6 @@
 # Post-route ECO
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/report.tcl
 source $project_root/flow/antennas.tcl
 source $project_root/flow/clock_tree.tcl

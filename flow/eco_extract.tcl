@@ -1,6 +1,6 @@
 # Parasitics of a routed database at one corner
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/extract.tcl
 
 # Extract in a session of its own

@@ -1,6 +1,6 @@
 # Final database and hand-off views
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/report.tcl
 source $project_root/flow/extract.tcl
 source $project_root/flow/timing_model.tcl

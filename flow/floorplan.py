@@ -1,6 +1,7 @@
 """Outline, scan flops, macros and pins of sdadc_dbe"""
 
 import math
+import os
 import pathlib
 import re
 import sys
@@ -10,7 +11,7 @@ from openroad import Design, Tech
 
 tech = Tech()
 design = Design(tech)
-settings_file = pathlib.Path(__file__).resolve().parent / "settings.tcl"
+settings_file = os.environ.get("FLOW_SETTINGS") or pathlib.Path(__file__).resolve().parent / "settings.tcl"
 design.evalTclString(f"source {settings_file}")
 
 

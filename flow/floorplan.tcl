@@ -1,6 +1,6 @@
 # Floorplan: taps, tie cells and power grid
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 read_db $build_dir/floorplan_macros.odb
 source $project_root/flow/libraries.tcl
 

@@ -1,6 +1,6 @@
 # Port group slack of the block, its stand-alone constraints or its timing models
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set side $::env(SIDE)

@@ -1,6 +1,6 @@
 # Worst paths and SRAM slacks
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/sram_clocks.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)

@@ -1,6 +1,6 @@
 # Placement: port buffers, repair, detailed
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 read_db $build_dir/scan.odb
 source $project_root/flow/libraries.tcl
 read_sdc $sdc_func

@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import os
 import pathlib
 import re
 import sys
@@ -32,7 +33,7 @@ def log(message):
 
 tech = Tech()
 design = Design(tech)
-design.evalTclString(f"source {pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
+design.evalTclString(f"source {os.environ.get('FLOW_SETTINGS') or pathlib.Path(__file__).resolve().parent / 'settings.tcl'}")
 scan_flop = design.evalTclString("set scan_flop_prefix")
 scan_enable = design.evalTclString("set scan_enable_port")
 design.readDb(arguments.input)

@@ -1,9 +1,12 @@
 # Flow settings for sdadc_dbe
 
 # Design and build folders
+# The flow reads this file unless FLOW_SETTINGS names another, and the build folder's name is a setting of its own,
+# so that a second outline of the same top module builds beside this one.
 set design sdadc_dbe
+set build_name sdadc_dbe
 set project_root [file normalize [file join [file dirname [info script]] ..]]
-set build_dir $project_root/build/$design
+set build_dir $project_root/build/$build_name
 set view_dir $build_dir/views
 set report_dir $build_dir/reports
 set rtl_files [lsort [glob -nocomplain $project_root/rtl/*.sv]]

@@ -1,7 +1,7 @@
 # Synthesis of sdadc_dbe
 
 yosys -import
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 file mkdir $report_dir
 
 # Read cells and SRAM macros as black boxes

@@ -1,6 +1,6 @@
 # Clock trunk current density
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 set database [expr {[info exists ::env(TRUNK_DATABASE)] ? $::env(TRUNK_DATABASE) : "$build_dir/final.odb"}]
 set output_dir [expr {[info exists ::env(TRUNK_REPORT_DIR)] ? $::env(TRUNK_REPORT_DIR) : $report_dir}]
 set spef_dir [expr {[info exists ::env(TRUNK_SPEF_DIR)] ? $::env(TRUNK_SPEF_DIR) : "$build_dir/handoff"}]
