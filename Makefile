@@ -117,6 +117,18 @@ ci-flow: $(BUILD)/scan.odb
 # Clock tree, routing and final views
 include flow/back_end.mk
 
+# Release 2.0 in the compact outline
+# Each target runs the stages above under release 2.0's settings, build folder and RTL, the patched copy of
+# release 1.1. Name a stage after compact-, as in make compact-place.
+COMPACT_NAME := $(DESIGN)_compact
+COMPACT := $(MAKE) --no-print-directory SETTINGS=flow/compact/settings.tcl BUILD_NAME=$(COMPACT_NAME) \
+  RTL_DIR=build/$(DESIGN)_1v1/project/rtl FLOORPLAN_CHECK=flow/compact/check_floorplan.py
+.PHONY: compact
+compact: eco-source
+	$(COMPACT) handoff
+compact-%: eco-source
+	$(COMPACT) $*
+
 # Release 1.1 ECO
 include eco/eco.mk
 

@@ -460,21 +460,43 @@ proc clock_tree::balance {window stage {window_end ""}} {
   # A cell qualifies only if its latest sink stays inside the window after the pad's longest delay, because a pad
   # that overshoots the window end sets a new one.
   set pad_delay 0.35
+  set spread_rule [info exists ::balance_margin]
   if {$window_end eq ""} {
     set window_end [tcl::mathfunc::max {*}[lmap entry $arrivals {
       expr {[dict exists $gated [lindex $entry 0]] ? [continue] : [lindex $entry 1]}
     }]]
+    if {$spread_rule} {
+      set window_end [expr {$window_end + $::balance_margin}]
+    }
   }
-  set window_start [expr {$window_end - $window}]
-  set early_cells {}
+  set leaves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clkinv_sram_* $name] ||
         ([string match clkleaf_* $name] && ![string match clkleaf_sram_* $name])} {
-      lassign [sink_range [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]] earliest latest
-      if {$earliest < $window_start && $latest + $pad_delay <= $window_end} {
-        lappend early_cells [list $inst $earliest]
-      }
+      lappend leaves [list $inst {*}[sink_range [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]]]
+    }
+  }
+  set window_start [expr {$window_end - $window}]
+
+  # Keep the window start clear of every leaf under the spread rule
+  # A rebuild on another host can move an arrival by under a picosecond, so the start moves earlier until no
+  # leaf's earliest sink lies within the guard of it, and a leaf whose padded latest sink comes within the guard
+  # of the window end is left alone.
+  set guard 0.0
+  if {$spread_rule} {
+    set guard $::balance_guard
+    while {[llength [lmap entry $leaves {
+      expr {abs([lindex $entry 1] - $window_start) < $guard ? 1 : [continue]}
+    }]] > 0} {
+      set window_start [expr {$window_start - $guard}]
+    }
+  }
+  set early_cells {}
+  foreach entry $leaves {
+    lassign $entry inst earliest latest
+    if {$earliest < $window_start && $latest + $pad_delay <= $window_end - $guard} {
+      lappend early_cells [list $inst $earliest]
     }
   }
   puts [format "clock_tree: clk_core nominal %.3f ns, spread %.3f to %.3f ns, window %.3f to %.3f ns" $nominal \

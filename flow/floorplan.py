@@ -109,6 +109,18 @@ aspect_ratio = number("aspect_ratio")
 margin_x = number("core_margin_x")
 margin_y = number("core_margin_y")
 frozen = words("frozen_core_size")
+arrangement = setting("macro_arrangement")
+if arrangement == "column":
+    # Size the die from its area target at the ratio, the core height down to whole rows and the width up to
+    # whole sites, and give back a site while the die is over the target
+    target = number("die_area_target")
+    die_height = math.sqrt(target / aspect_ratio)
+    core_height = math.floor((die_height - 2 * margin_y) / row_height) * row_height
+    core_width = math.ceil((aspect_ratio * die_height - 2 * margin_x) / site_width) * site_width
+    while (core_width + 2 * margin_x) * (core_height + 2 * margin_y) > target:
+        core_width -= site_width
+    print(f"floorplan: core size from the die-area target of {target:.0f} um2 at {aspect_ratio}: "
+          f"{core_width:.2f} x {core_height:.2f} um")
 if frozen:
     core_width, core_height = (float(value) for value in frozen)
     print(f"floorplan: core size frozen at {core_width} x {core_height} um")
@@ -128,6 +140,14 @@ die_height = core_height + 2 * margin_y
 start = 100 * (cell_area + macro_area) / (core_width * core_height)
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
       f"ratio {die_width / die_height:.3f}, starting utilization {start:.1f}%")
+if arrangement == "column":
+    die_area = die_width * die_height
+    low, high = (float(value) for value in words("aspect_ratio_range"))
+    print(f"floorplan: die area {die_area:.0f} um2 against at most {number('die_area_target'):.0f}")
+    if die_area > number("die_area_target"):
+        fail(f"die area {die_area:.0f} um2 over the target of {number('die_area_target'):.0f}")
+    if not low <= die_width / die_height <= high:
+        fail(f"ratio {die_width / die_height:.3f} outside {low} to {high}")
 
 # Find the macros by master, in name order
 capture_master = setting("capture_macro")
@@ -151,13 +171,22 @@ spacing = number("macro_spacing")
 band = number("mac_band_min")
 row_length = 2 * capture_width + spacing
 pair_length = 2 * pair_width + spacing
-height_needed = 2 * (edge_offset + capture_height) + pair_height + 2 * band
-width_needed = edge_offset + row_length
-overlap = edge_offset + row_length + spacing > core_width - spacing - pair_length
-print(f"floorplan: fit: height {core_height:.1f} um for {height_needed:.1f}, width {core_width:.1f} um "
-      f"for {width_needed:.1f}, pair {'overlaps' if overlap else 'clear of'} the capture rows in x")
-if core_height < height_needed or core_width < width_needed or core_width < pair_length + 2 * spacing:
-    fail("the macros do not fit the outline")
+if arrangement == "column":
+    # The delay-line column stands east of the capture rows across a channel, with tapped rows beside it
+    height_needed = max(2 * (edge_offset + capture_height) + band, 2 * pair_height + band)
+    width_needed = edge_offset + row_length + spacing + pair_width + number("row_min")
+    print(f"floorplan: fit: height {core_height:.1f} um for {height_needed:.1f}, width {core_width:.1f} um "
+          f"for {width_needed:.1f}")
+    if core_height < height_needed or core_width < width_needed:
+        fail("the macros do not fit the outline")
+else:
+    height_needed = 2 * (edge_offset + capture_height) + pair_height + 2 * band
+    width_needed = edge_offset + row_length
+    overlap = edge_offset + row_length + spacing > core_width - spacing - pair_length
+    print(f"floorplan: fit: height {core_height:.1f} um for {height_needed:.1f}, width {core_width:.1f} um "
+          f"for {width_needed:.1f}, pair {'overlaps' if overlap else 'clear of'} the capture rows in x")
+    if core_height < height_needed or core_width < width_needed or core_width < pair_length + 2 * spacing:
+        fail("the macros do not fit the outline")
 
 # Write the outline
 design.evalTclString(
@@ -201,11 +230,19 @@ for column, inst in enumerate(capture[:2]):
 for column, inst in enumerate(capture[2:]):
     place(inst, snap_x(core_left + edge_offset + column * (capture_width + spacing)), south_y, "MX")
 
-# Place the delay-line pair at the east end of the centreline
-pair_y = snap_top(centre_y + pair_height / 2, -1) - pair_height
-pair_left = snap_x(core_right - spacing - pair_length)
-for column, inst in enumerate(delay_line):
-    place(inst, snap_x(pair_left + column * (pair_width + spacing)), pair_y, "R0")
+if arrangement == "column":
+    # Stack the delay-line macros in a column east of the capture rows, A above B and B mirrored, so that port 0
+    # of both faces the middle band, level with the centre band between the capture rows
+    column_left = snap_x(core_left + edge_offset + row_length + spacing)
+    north_top = north_y + capture_height
+    place(delay_line[0], column_left, snap_top(north_y + pair_height, -1) - pair_height, "R0")
+    place(delay_line[1], column_left, snap_top(south_y + capture_height, +1) - pair_height, "MX")
+else:
+    # Place the delay-line pair at the east end of the centreline
+    pair_y = snap_top(centre_y + pair_height / 2, -1) - pair_height
+    pair_left = snap_x(core_right - spacing - pair_length)
+    for column, inst in enumerate(delay_line):
+        place(inst, snap_x(pair_left + column * (pair_width + spacing)), pair_y, "R0")
 
 # Keep every cell out of the halo around each macro
 halo = to_dbu(number("macro_halo"))
@@ -219,10 +256,16 @@ channels = []
 for row in (capture[:2], capture[2:]):
     west, east = row[0].getBBox(), row[1].getBBox()
     channels.append((west.xMax(), west.yMin(), east.xMin(), west.yMax()))
-west, east = delay_line[0].getBBox(), delay_line[1].getBBox()
-channels.append((west.xMax(), west.yMin(), east.xMin(), west.yMax()))
 north_row = (capture[0].getBBox(), capture[1].getBBox())
 south_row = (capture[2].getBBox(), capture[3].getBBox())
+if arrangement == "column":
+    # Block the channels between the capture rows and the column over the height of each capture row
+    column = delay_line[0].getBBox()
+    channels.append((north_row[1].xMax(), north_row[1].yMin(), column.xMin(), core.yMax()))
+    channels.append((south_row[1].xMax(), core.yMin(), column.xMin(), south_row[1].yMax()))
+else:
+    west, east = delay_line[0].getBBox(), delay_line[1].getBBox()
+    channels.append((west.xMax(), west.yMin(), east.xMin(), west.yMax()))
 channels.append((north_row[0].xMin(), north_row[0].yMax(), north_row[1].xMax(), core.yMax()))
 channels.append((south_row[0].xMin(), core.yMin(), south_row[1].xMax(), south_row[0].yMin()))
 for x1, y1, x2, y2 in channels:
@@ -275,12 +318,22 @@ placed = []
 west = ports(words("west_pins"))
 anchor = [bterm.getName() for bterm in west].index("clk_core")
 pitch = number("pin_pitch(west)")
+if arrangement == "column":
+    # Centre the west pins on clk_core in the centre band, at the widest pitch up to the setting's that keeps the
+    # longer side of the order one track inside the band
+    band_bottom = um(south_row[0].yMax())
+    band_top = um(north_row[0].yMin())
+    centre_y = (band_bottom + band_top) / 2
+    pitch = min(pitch, ((band_top - band_bottom) / 2 - 0.68) / max(anchor, len(west) - 1 - anchor))
+    print(f"floorplan: centre band {band_bottom:.2f} to {band_top:.2f} um, west pin pitch {pitch:.3f} um")
 positions = [on_track(centre_y + (anchor - index) * pitch, 0.34, 0.68) for index in range(len(west))]
 place_pins("west", west, positions)
 placed += west
 
 east = ports(words("east_pins"))
 pitch = number("pin_pitch(east)")
+if arrangement == "column":
+    centre_y = (um(delay_line[1].getBBox().yMax()) + um(delay_line[0].getBBox().yMin())) / 2
 positions = [on_track(centre_y + ((len(east) - 1) / 2 - index) * pitch, 0.34, 0.68) for index in range(len(east))]
 place_pins("east", east, positions)
 placed += east
@@ -290,6 +343,9 @@ row_end = um(max(capture[1].getBBox().xMax(), capture[3].getBBox().xMax()))
 for edge, patterns, span in (("north", "north_pins", "apb_pin_range"), ("south", "south_pins", "scan_pin_range")):
     bterms = ports(words(patterns))
     low, high = (float(value) for value in words(span))
+    if arrangement == "column" and high >= um(delay_line[0].getBBox().xMin()):
+        fail(f"{edge} pins up to {high} um overlap the delay-line column, which starts at "
+             f"{um(delay_line[0].getBBox().xMin()):.2f} um")
     if low <= row_end:
         fail(f"{edge} pins at {low} um overlap the capture row, which ends at {row_end:.1f} um")
     step = (high - low) / max(len(bterms) - 1, 1)

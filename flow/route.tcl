@@ -1,6 +1,6 @@
 # Global and detailed routing
 
-source [file join [file dirname [info script]] settings.tcl]
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] settings.tcl]}]
 source $project_root/flow/report.tcl
 source $project_root/flow/antennas.tcl
 source $project_root/flow/clock_tree.tcl
@@ -17,10 +17,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Leave room on the lower layers, which carry most pin access
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+foreach {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 if {$stage eq "balance"} {
 
@@ -36,17 +35,25 @@ if {$stage eq "balance"} {
   # extracted wires, which run faster than the estimate where the logic is sparse. The resizer refuses a
   # database edited this way in the same session (EST-0104), so the balanced tree is saved for a session of
   # its own.
+  # Under the spread rule of a settings file, the first round's window end holds for the later rounds.
+  set window_end ""
+  set pads 0
   for {set round 1} {$round <= 3} {incr round} {
-    set added [lindex [clock_tree::balance 0.30 grt] 0]
+    lassign [clock_tree::balance 0.30 grt $window_end] added end
+    if {[info exists ::balance_margin]} {
+      set window_end $end
+    }
     detailed_placement
     global_connect
     global_route -congestion_iterations 100
     estimate_parasitics -global_routing
     puts "route: clock balance round $round added $added cells"
+    incr pads $added
     if {$added == 0} {
       break
     }
   }
+  puts "route: clock balance added $pads cells, [expr {$added == 0 ? "converged in round $round" : "not converged after 3 rounds"}]"
   check_placement -verbose
   report_slack "after the clock balance"
   write_db $build_dir/balance.odb

@@ -68,6 +68,8 @@ set core_margin_y 10.88
 set frozen_core_size {2518.04 1566.72}
 
 # Macro rows
+# The delay-line pair sits on the centreline east of the capture rows.
+set macro_arrangement centreline
 set macro_edge_offset 20.0
 set macro_spacing 60.0
 set macro_halo 5.0
@@ -110,9 +112,10 @@ set place_density 0.60
 set port_buffer_cell sky130_fd_sc_hd__buf_4
 set tie_separation 5
 
-# Routing layers
+# Routing layers, and the capacity that global routing leaves free on each
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+set route_adjustment {met1 0.45 met2 0.35 met3 0.15 met4 0.15}
 
 # OpenROAD threads
 set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

@@ -1,0 +1,40 @@
+# Flow settings for release 2.0, the compact outline
+
+# Start from release 1.0's settings
+source [file join [file dirname [info script]] .. settings.tcl]
+
+# Build folder, and the RTL of release 1.1
+# The RTL is the patched copy that make eco-source writes, so release 2.0 builds release 1.1's function.
+set build_name sdadc_dbe_compact
+set build_dir $project_root/build/$build_name
+set view_dir $build_dir/views
+set report_dir $build_dir/reports
+set rtl_files [lsort [glob -nocomplain $project_root/build/sdadc_dbe_1v1/project/rtl/*.sv]]
+set sram_lefs {}
+set sram_libs {}
+foreach macro $sram_macros {
+  lappend sram_lefs $view_dir/$macro.lef
+  lappend sram_libs $view_dir/${macro}_TT_1p8V_25C.lib
+}
+
+# Outline
+# The die is sized from its area target at the ratio, and the core size below is the one that this gives.
+set macro_arrangement column
+set die_area_target 2600000.0
+set aspect_ratio 1.6
+set aspect_ratio_range {1.5 1.7}
+set frozen_core_size {2019.40 1251.20}
+set row_min 14.0
+
+# Pins
+# The west pins keep release 1.0's order at the widest pitch that fits the centre band. The APB and scan pins
+# lie over the channels between the capture rows and the delay-line column.
+set pin_pitch(west) 4.8
+set apb_pin_range {1457.36 1515.62}
+set scan_pin_range {1477.36 1495.62}
+
+# Clock balance
+# The window ends a margin after the latest flop of the first round and holds for the later rounds, and no
+# leaf within the guard of an edge decides a pad.
+set balance_margin 0.02
+set balance_guard 0.005
