@@ -11,6 +11,8 @@ RTL_DIR ?= rtl
 BUILD := build/$(BUILD_NAME)
 SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
+GLOBAL_PLACE_HOOK ?=
+CHECK_WORK ?= build
 ifneq ($(SETTINGS),flow/settings.tcl)
 export FLOW_SETTINGS := $(SETTINGS)
 endif
@@ -47,7 +49,8 @@ $(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/abc_delay.script $(SETTINGS_FI
 	$(stamp)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/libraries.tcl $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc FORCE
+$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc \
+  $(GLOBAL_PLACE_HOOK) FORCE
 	$(stamp)
 $(BUILD)/stamps/scan: $(BUILD)/global_place.odb flow/scan_stitch.py $(SETTINGS_FILES) FORCE
 	$(stamp)
@@ -83,6 +86,8 @@ global_place: $(BUILD)/global_place.odb
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
+	$(if $(GLOBAL_PLACE_HOOK),$(OPENROAD) -python $(GLOBAL_PLACE_HOOK) --input $@ --output $@ 2>&1 \
+	  | tee $(LOGS)/global_place_hook.log)
 
 # Scan chains, stitched by location
 scan: $(BUILD)/scan.odb
@@ -112,7 +117,7 @@ ci-flow: $(BUILD)/scan.odb
 	@mkdir -p $(LOGS)
 	CHECK_MODE=func CHECK_DATABASE=$(BUILD)/scan.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_func.log
 	CHECK_MODE=shift CHECK_DATABASE=$(BUILD)/scan.odb $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_shift.log
-	$(OPENROAD) -python flow/check_floorplan.py $(BUILD)/scan.odb 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(OPENROAD) -python $(FLOORPLAN_CHECK) $(BUILD)/scan.odb 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Clock tree, routing and final views
 include flow/back_end.mk
@@ -122,7 +127,9 @@ include flow/back_end.mk
 # release 1.1. Name a stage after compact-, as in make compact-place.
 COMPACT_NAME := $(DESIGN)_compact
 COMPACT := $(MAKE) --no-print-directory SETTINGS=flow/compact/settings.tcl BUILD_NAME=$(COMPACT_NAME) \
-  RTL_DIR=build/$(DESIGN)_1v1/project/rtl FLOORPLAN_CHECK=flow/compact/check_floorplan.py
+  RTL_DIR=build/$(DESIGN)_1v1/project/rtl FLOORPLAN_CHECK=flow/compact/check_floorplan.py \
+  GLOBAL_PLACE_HOOK=flow/compact/read_registers.py \
+  CHECK_WORK=build/$(COMPACT_NAME)/checks
 .PHONY: compact
 compact: eco-source
 	$(COMPACT) handoff
@@ -175,11 +182,11 @@ clean:
 .PHONY: scan-sim reset-sim floorplan-check signoff
 scan-sim: $(BUILD)/final.odb
 	python3 flow/scan_shift_sim.py --database $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt \
-	  --work build/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
+	  --work $(CHECK_WORK)/scan_sim 2>&1 | tee $(LOGS)/scan_sim.log
 
 # Four-state simulation: no control output unknown after both resets
 reset-sim: $(BUILD)/synth.v
-	python3 flow/reset_xsim.py --netlist $(BUILD)/synth.v --work build/reset_sim 2>&1 | tee $(LOGS)/reset_sim.log
+	python3 flow/reset_xsim.py --netlist $(BUILD)/synth.v --work $(CHECK_WORK)/reset_sim 2>&1 | tee $(LOGS)/reset_sim.log
 
 # Floorplan and scan targets on the final database
 floorplan-check: $(BUILD)/final.odb
@@ -197,3 +204,49 @@ signoff: handoff
 	done; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Whole sign-off of release 2.0, then the project's own checks on its build
+.PHONY: compact-signoff
+compact-signoff: compact
+	@status=0; \
+	signoff run signoff/$(COMPACT_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT_NAME) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(COMPACT) $$check || { echo "compact-signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Digests of each release's databases and netlists, in flow order, against runs/digests.tsv
+# THREADS names the thread count of the build. digest-record RUN=rNN writes the rows of the releases in RELEASES.
+.PHONY: digest-check digest-record digest-fault
+RELEASE_FILES := synth.v place.odb cts.odb grt.odb route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
+ECO_FILES := synth.v eco_patch.odb eco_scan.odb eco_route.odb eco_repair.odb eco_close1.odb eco.odb final.odb \
+  final.def handoff/$(DESIGN).v
+DIGEST_RELEASES := 1.0:build/$(DESIGN):RELEASE_FILES 1.1:build/$(DESIGN)_1v1/work/$(DESIGN):ECO_FILES \
+  2.0:build/$(DESIGN)_compact:RELEASE_FILES
+digest-check:
+	@status=0; for entry in $(DIGEST_RELEASES); do \
+	  IFS=: read release folder files <<< "$$entry"; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) || status=1; \
+	done; exit $$status
+RELEASES ?= 1.0 1.1 2.0
+digest-record:
+	@test -n "$(RUN)" || { echo "digest-record: give RUN=rNN"; exit 1; }
+	@for entry in $(foreach release,$(RELEASES),$(filter $(release):%,$(DIGEST_RELEASES))); do \
+	  IFS=: read release folder files <<< "$$entry"; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) --record $(RUN) \
+	    || exit 1; \
+	done
+
+# See the digest check fail on a copy of release 1.0's final DEF with one cell moved by a site
+digest-fault: $(BUILD)/final.def
+	@rm -rf build/digest_fault && mkdir -p build/digest_fault
+	cp $(BUILD)/final.def build/digest_fault/final.def
+	python3 flow/digests.py --table build/digest_fault/digests.tsv --release 1.0 --build build/digest_fault \
+	  --files final.def --threads $(THREADS) --record clean
+	python3 tests/faults/moved_component.py build/digest_fault/final.def
+	! python3 flow/digests.py --table build/digest_fault/digests.tsv --release 1.0 --build build/digest_fault \
+	  --files final.def --threads $(THREADS) | tee build/digest_fault/check.log
+	grep -q "digests: DIFFER release 1.0 final.def" build/digest_fault/check.log
+	@echo "digest-fault: the digest check fails on the moved cell"

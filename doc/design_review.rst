@@ -8,10 +8,11 @@ through it to find faults they could show. Findings R1 to R12 come from that
 review. Findings S1 to S6 come from a second review of the same kind, of the
 decisions that later fixed the interfaces between units. Findings T1 to T4
 come from a review of the signed-off block of run r06, and E1 to E4 from a
-review of the plan for the release 1.1 ECO. Every finding
-was fixed in the specification as stated, and each row names the reference
-model test, testbench run (by its ``+test`` name), flow script or sign-off
-check that covers it.
+review of the plan for the release 1.1 ECO. Findings C1 to C5 come from a
+review of the same kind of the plan for release 2.0, the compact outline.
+Every finding was fixed in the specification as stated, and each row names
+the reference model test, testbench run (by its ``+test`` name), flow script
+or sign-off check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +292,81 @@ check that covers it.
        build/sdadc_dbe_1v1.
      - A clean ``make signoff`` that rebuilds release 1.0 within its record
        and then builds and signs off the ECO
+   * - C1
+     - high
+     - Sixteen Tcl and five Python stages read ``flow/settings.tcl``, and
+       the build folder took the top module's name. A second outline of
+       the same top module would have its floorplan script read release
+       1.0's netlist and frozen core and write into release 1.0's build
+       folder, and a change to every script for release 2.0 would rebuild
+       both releases. Release 1.0's floorplan check wants both delay-line
+       macros in R0 on the centreline, so it fails on a stacked column.
+     - A first change on its own, in which the flow reads its settings
+       from ``FLOW_SETTINGS`` (release 1.0's file by default) and names
+       the build folder apart from the top module. Release 2.0's outline,
+       macro places, pin map, floorplan check and balance rule live in its
+       own settings and scripts, or behind settings whose defaults leave
+       release 1.0 as it is. Release 1.0's check stays.
+     - Releases 1.0 and 1.1 rebuilt from a clean clone after that change
+       and compared with their digests by ``make digest-check`` (run r19)
+   * - C2
+     - high
+     - A capture row held to 1.39 mm puts its two macros 24 um apart,
+       which leaves about 14 um of rows between the halos for ``clk0`` of
+       the east macro and the port-1 ties, against the 60 um that the
+       project keeps between SRAMs. Rows under 14 um take no tap. At about
+       70% starting utilization, release 1.0's outline rule rounds the
+       core up to a die of 2,603,102 um², over the target of 2.60 mm².
+     - 60 um between SRAMs, 60.26 um on the site grid. The outline is
+       sized from the die-area target at 1.6, the core height rounded down
+       to whole rows and the width up to whole sites: core
+       2019.40 x 1251.20 um, die 2039.64 x 1272.96 um (2,596,380 um²,
+       1.602, run r20). Across the core lie 20.24 um of rows, a
+       1426.46 um capture row, a 60.26 um channel, the 479.78 um column and
+       32.66 um of rows. The floorplan script fails on any die over the
+       target.
+     - ``flow/compact/check_floorplan.py`` (macro spacing, row widths, die
+       area), with its fault ``compact_macro_spacing``. Sign-off's
+       placement and tap checks
+   * - C3
+     - medium
+     - A rebuild of release 1.0 on another host of the same kind, with no
+       script changed, padded 2 early leaves in the post-route ECO instead
+       of 4 (run r13). A committed digest of its final DEF would fail
+       there and could not tell a real change from host noise. Moving
+       release 1.0 to a new balance rule would change its pads by design.
+     - The digests record the host's CPU model and thread count, and a
+       difference on another host is reported with the clock figures of
+       both builds. Release 1.0's balance rule and windows stay, and the
+       rule with a margin and a guard is release 2.0's alone.
+     - ``make digest-check`` against ``runs/digests.tsv``, seen to fail by
+       ``make digest-fault`` on a DEF with one cell moved
+   * - C4
+     - medium
+     - Release 1.0's 76 west pins span 510 um at 6.8 um pitch, and the
+       compact centre band is about 370 um tall, so the pins either sit
+       beside the north capture row or overrun the band.
+     - The west pins keep release 1.0's order at the widest pitch that
+       keeps the longer side one track inside the centre band, with
+       ``clk_core`` on the band's middle (4.389 um, each pin on the
+       nearest met3 track, 489.26 to 818.38 um in run r20). That map is
+       release 2.0's interface, which the integration notes require of the
+       modulator.
+     - Release 2.0's floorplan check (west pins in order within the centre
+       band, ``clk_core`` on its middle). The pin table of release 2.0 in
+       the integration notes
+   * - C5
+     - low
+     - The bands between the delay-line macros and the north and south
+       core edges are 46.88 and 40.92 um tall (run r20), about 0.024 and
+       0.021 mm² across the column and the rows east of it, while one MAC
+       is about 22,000 um² (21,772 um² in the synthesized netlist of run
+       r20). MAC2 and MAC3 do not fit beside the port-1 read registers, so
+       both port-1 words must travel.
+     - All four MACs and the frame's staging registers in the middle band
+       and the east end of the centre band. The outer bands hold only the
+       port-1 read registers and what the pins need. The 64 port-1 nets,
+       which run 0.7 to 1.0 mm round the column on a full-cycle path after
+       their read registers, are counted in the channel budget.
+     - ``make compact-path-report``, named groups ``port1_mac2`` and
+       ``port1_mac3``. The global-route congestion map of the channels

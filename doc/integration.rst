@@ -297,6 +297,65 @@ or layer, a missing obstruction or a missing supply strap. The SRAM macros ship 
 timing figure that rests on them is an estimate.
 
 
+Release 2.0
+===========
+
+Release 2.0 is release 1.1's function in a compact outline of
+2039.64 x 1272.96 um, for a chip that needs each channel's copy in at most
+2.60 mm² of die. You place it as you place release 1.0, unmodified in R0
+with its origin at the lower left corner, between the same neighbours and
+with the same core insets, clocks, port budgets, resets and register map.
+Its floorplan is described in *sdadc_dbe specification*, section Floorplan
+of release 2.0.
+
+Every port keeps release 1.0's edge, layer and order, but the pins stand at
+release 2.0's own positions, because the die is shorter. In the compact
+chip the modulator's met3 pins must meet release 2.0's west pin map, given
+in *sdadc_dbe interface*, section Pin positions of release 2.0, so a
+modulator laid out against release 1.0's map does not abut release 2.0.
+``clk_core`` enters on the west edge at y = 634.10 um, within the band
+between the capture macro rows (y = 449.30 to 819.36 um), and the
+modulator's clock output must meet it there.
+
+=====  =================================================================
+Edge   What the top must leave free in release 2.0
+=====  =================================================================
+West   Nothing. The modulator's met3 pins meet the block's at the y of
+       release 2.0's west pin map, from 489.26 to 818.38 um.
+East   Access on met3 to the 18 pins between y = 575.62 and 691.22 um,
+       and met5 to every strap end
+North  Access on met2 between x = 1457.97 and 1515.93 um
+South  Access on met2 between x = 1477.75 and 1495.23 um
+=====  =================================================================
+
+The generated tables of this note (pins, clock arrivals, models, straps,
+power and scan chains) describe release 1.0. Release 2.0's figures come
+from its own build.
+
+Hand-off views of release 2.0
+-----------------------------
+
+Release 2.0's views have the same file names as release 1.0's, under
+``build/sdadc_dbe_compact`` in place of ``build/sdadc_dbe``, so the
+hand-off views lie in ``build/sdadc_dbe_compact/handoff``. Build them from
+a clean checkout with::
+
+   make compact
+
+which writes the patched copy of release 1.1 (``make eco-source``) and runs
+every stage through the hand-off views under release 2.0's settings. A
+single stage or view of the table above is built under the same settings
+by its target with ``compact-`` in front, for example ``make compact-place``
+or ``make compact-gds``. ``make compact-signoff`` builds the views, signs
+release 2.0 off with its own configuration, whose limits are release
+1.0's but for the die area, and runs the project's own checks on release
+2.0's build.
+
+Take every view of release 2.0 together, and never mix them with release
+1.0's or 1.1's. The same file names describe a different outline, different
+pin positions and their own timing.
+
+
 Renewing the figures
 ====================
 

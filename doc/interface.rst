@@ -88,6 +88,110 @@ Port           Dir  Width  Clock     Meaning
 =============  ===  =====  ========  ==============================================
 
 
+Pin positions of release 2.0
+----------------------------
+
+Release 2.0 has release 1.0's ports on the same edges and layers, in the
+same order along each edge, in a die of 2039.64 x 1272.96 um. Release
+1.0's positions are given in *sdadc_dbe integration*, section Placement.
+Each position below is the centre of a pin along its edge, measured from
+the lower left corner of the die (y on the west and east edges, x on the
+north and south edges). The positions are those of the floorplan of run
+r20, computed from its centre band and pitch as the floorplan script
+places them.
+
+The west pins run from north to south in this order. ``clk_core`` lies on
+the met3 track nearest the middle of the band between the capture macro
+rows (634.33 um), which *sdadc_dbe specification*, section Floorplan of
+release 2.0, describes. Neighbours stand 4.08 or 4.76 um apart on met3
+tracks (0.34 um + n x 0.68 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 62
+
+   * - Port
+     - Dir
+     - Width
+     - Centre y (um), from bit 0
+   * - ``mod_trim_fb1``
+     - out
+     - 10 [9:0]
+     - 818.38, 814.30, 810.22, 805.46, 801.38, 796.62, 792.54,
+       787.78, 783.70, 778.94
+   * - ``mod_trim_fb2``
+     - out
+     - 10 [9:0]
+     - 774.86, 770.10, 766.02, 761.94, 757.18, 753.10, 748.34,
+       744.26, 739.50, 735.42
+   * - ``mod_trim_fb3``
+     - out
+     - 10 [9:0]
+     - 730.66, 726.58, 721.82, 717.74, 713.66, 708.90, 704.82,
+       700.06, 695.98, 691.22
+   * - ``mod_trim_eld``
+     - out
+     - 10 [9:0]
+     - 687.14, 682.38, 678.30, 673.54, 669.46, 665.38, 660.62,
+       656.54, 651.78, 647.70
+   * - ``mod_reset``
+     - out
+     - 1
+     - 642.94
+   * - ``mod_tone``
+     - out
+     - 1
+     - 638.86
+   * - ``clk_core``
+     - in
+     - 1
+     - 634.10
+   * - ``mod_chirp``
+     - in
+     - 1
+     - 630.02
+   * - ``mod_data``
+     - in
+     - 32 [31:0]
+     - 625.26, 621.18, 617.10, 612.34, 608.26, 603.50, 599.42,
+       594.66, 590.58, 585.82, 581.74, 576.98, 572.90, 568.82,
+       564.06, 559.98, 555.22, 551.14, 546.38, 542.30, 537.54,
+       533.46, 528.70, 524.62, 520.54, 515.78, 511.70, 506.94,
+       502.86, 498.10, 494.02, 489.26
+
+The other pins keep release 1.0's order. The east pins stand 6.80 um
+apart on met3. The north and south pins are spread evenly over their
+ranges and moved to the nearest met2 track (0.23 um + n x 0.46 um), so
+neighbours stand one or two tracks apart on the north edge and two or three
+on the south edge.
+
+==============  =====  =====  ===========================
+Port            Edge   Layer  Centre (um), from bit 0
+==============  =====  =====  ===========================
+``bb_data``     east   met3   y 691.22 to 589.22
+``bb_valid``    east   met3   y 582.42
+``bb_chirp``    east   met3   y 575.62
+``pclk``        north  met2   x 1457.97
+``presetn``     north  met2   x 1458.43
+``rst_core_n``  north  met2   x 1459.35
+``paddr``       north  met2   x 1459.81 to 1467.17
+``psel``        north  met2   x 1467.63
+``penable``     north  met2   x 1468.55
+``pwrite``      north  met2   x 1469.01
+``pwdata``      north  met2   x 1469.93 to 1490.17
+``pstrb``       north  met2   x 1491.09 to 1492.93
+``prdata``      north  met2   x 1493.39 to 1514.09
+``pready``      north  met2   x 1514.55
+``pslverr``     north  met2   x 1515.47
+``irq``         north  met2   x 1515.93
+``scan_clk``    south  met2   x 1477.75
+``scan_mode``   south  met2   x 1478.67
+``scan_en``     south  met2   x 1479.59
+``scan_in``     south  met2   x 1480.51 to 1487.41
+``scan_out``    south  met2   x 1488.33 to 1495.23
+==============  =====  =====  ===========================
+
+
 Registers
 =========
 

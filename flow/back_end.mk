@@ -129,13 +129,13 @@ abstract-check:
 # Timing models against the flat block, per port group, mode and corner
 model-check:
 	@mkdir -p $(LOGS)
-	$(PYTHON) flow/model_check.py --database $(BUILD)/final.odb --handoff $(HANDOFF) --work build/model_check 2>&1 \
+	$(PYTHON) flow/model_check.py --database $(BUILD)/final.odb --handoff $(HANDOFF) --work $(CHECK_WORK)/model_check 2>&1 \
 	  | tee $(LOGS)/model_check.log
 
 # Figures of the integration notes, from the hand-off views, the model check and the last sign-off run
 # RUN names the run that built them, as in runs/.
 integration-figures:
-	$(PYTHON) flow/integration_figures.py --build $(BUILD) --model-check build/model_check/model_check.tsv \
+	$(PYTHON) flow/integration_figures.py --build $(BUILD) --model-check $(CHECK_WORK)/model_check/model_check.tsv \
 	  --signoff build/signoff/$(DESIGN)/report.json --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  --run $(RUN) --output doc/integration_figures.inc
 

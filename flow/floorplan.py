@@ -225,15 +225,23 @@ def place(inst, x, y, orient):
 north_y = snap_top(core_top - edge_offset, -1) - capture_height
 south_y = core_bottom + edge_offset
 south_y = snap_top(south_y + capture_height, +1) - capture_height
-for column, inst in enumerate(capture[:2]):
-    place(inst, snap_x(core_left + edge_offset + column * (capture_width + spacing)), north_y, "R0")
-for column, inst in enumerate(capture[2:]):
-    place(inst, snap_x(core_left + edge_offset + column * (capture_width + spacing)), south_y, "MX")
+if arrangement == "column":
+    # Round each macro's x up from its west neighbour's east edge, so that no gap falls under the spacing
+    west_x = snap_x(core_left + edge_offset)
+    east_x = snap_x(west_x + capture_width + spacing)
+    for row, y, orient in ((capture[:2], north_y, "R0"), (capture[2:], south_y, "MX")):
+        place(row[0], west_x, y, orient)
+        place(row[1], east_x, y, orient)
+else:
+    for column, inst in enumerate(capture[:2]):
+        place(inst, snap_x(core_left + edge_offset + column * (capture_width + spacing)), north_y, "R0")
+    for column, inst in enumerate(capture[2:]):
+        place(inst, snap_x(core_left + edge_offset + column * (capture_width + spacing)), south_y, "MX")
 
 if arrangement == "column":
     # Stack the delay-line macros in a column east of the capture rows, A above B and B mirrored, so that port 0
     # of both faces the middle band, level with the centre band between the capture rows
-    column_left = snap_x(core_left + edge_offset + row_length + spacing)
+    column_left = snap_x(um(capture[1].getBBox().xMax()) + spacing)
     north_top = north_y + capture_height
     place(delay_line[0], column_left, snap_top(north_y + pair_height, -1) - pair_height, "R0")
     place(delay_line[1], column_left, snap_top(south_y + capture_height, +1) - pair_height, "MX")
@@ -272,6 +280,18 @@ for x1, y1, x2, y2 in channels:
     blockage = odb.dbBlockage_create(block, x1, y1, x2, y2)
     blockage.setSoft()
 print(f"floorplan: {len(capture + delay_line)} halos of {number('macro_halo')} um, {len(channels)} soft blockages")
+
+if arrangement == "column":
+    # Keep the global placer out of the bands beyond the delay-line column's port-1 edges
+    # Left free, the placer filled the north band with APB logic whose nets then had to cross macro A, and it
+    # pulled A's port-1 read registers across the macro toward the MACs (run r20). The read registers are put
+    # back beside dout1 after global placement, and detailed placement may still use the bands.
+    for macro, side in ((delay_line[0], "north"), (delay_line[1], "south")):
+        box = macro.getBBox()
+        low, high = (box.yMax() + halo, core.yMax()) if side == "north" else (core.yMin(), box.yMin() - halo)
+        odb.dbBlockage_create(block, box.xMin(), low, core.xMax(), high).setSoft()
+        print(f"floorplan: {side} band beside port 1 of {macro.getName()} kept for its read registers, "
+              f"y {um(low):.2f} to {um(high):.2f} um")
 
 
 # Place the pins by edge, in the order of the settings

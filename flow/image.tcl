@@ -9,4 +9,10 @@ set options [list -display_option {Nets/Power false} -display_option {Nets/Groun
 if {$stage eq "place"} {
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
-save_image -width 900 {*}$options $build_dir/$stage.png
+# Draw at IMAGE_RESOLUTION um per pixel where given, so that two releases compare at one scale
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  lappend options -resolution $::env(IMAGE_RESOLUTION)
+} else {
+  lappend options -width 900
+}
+save_image {*}$options $build_dir/$stage.png

@@ -149,6 +149,47 @@ foreach path_end $path_ends {
     [dict get $figures slack] [dict get $figures start_pin] [dict get $figures end_pin]]
 }
 
+# Named path groups of the settings, worst setup at ss and worst hold at ff
+# A settings file may list named_paths, each {name from to}. Each end is {registers GLOB} for the clock or data
+# pins of the flops whose names, without escapes, match, or {ports GLOB} for the ports.
+proc group_ends {end side} {
+  lassign $end kind pattern
+  if {$kind eq "ports"} {
+    return [get_ports $pattern]
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+      lappend pins [sta::find_pin "[$inst getName]/[expr {$side eq "from" ? "CLK" : "D"}]"]
+    }
+  }
+  return $pins
+}
+set named_lines {}
+foreach entry [expr {[info exists named_paths] ? $named_paths : {}}] {
+  lassign $entry name from to
+  set from_pins [group_ends $from from]
+  set to_pins [group_ends $to to]
+  set path_end ""
+  if {[llength $from_pins] > 0 && [llength $to_pins] > 0} {
+    set path_end [lindex [find_timing_paths -from $from_pins -to $to_pins \
+      -path_delay [expr {$check eq "hold" ? "min" : "max"}] -group_path_count 1 -sort_by_slack] 0]
+  }
+  if {$path_end eq ""} {
+    puts "path_report: FAIL, no $check path for $name ([llength $from_pins] start and [llength $to_pins] end pins)"
+    exit 1
+  }
+  set figures [path_figures $path_end]
+  record named $check $name [dict get $figures group] $figures
+  lappend named_lines [format "%-16s %9.3f   %s -> %s" $name [dict get $figures slack] [dict get $figures start_pin] \
+    [dict get $figures end_pin]]
+  puts [format "path_report: %s %-16s %8.3f ns  %s -> %s" $check $name [dict get $figures slack] \
+    [dict get $figures start_pin] [dict get $figures end_pin]]
+}
+if {[llength $named_lines] > 0} {
+  lappend text "Named path groups, worst $check, $mode at $corner" "" {*}$named_lines ""
+}
+
 # Pin groups into each macro
 set pin_groups {
   address {addr0 addr1}

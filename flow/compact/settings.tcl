@@ -28,13 +28,24 @@ set row_min 14.0
 
 # Pins
 # The west pins keep release 1.0's order at the widest pitch that fits the centre band. The APB and scan pins
-# lie over the channels between the capture rows and the delay-line column.
+# lie over the channels between the capture rows and the delay-line column (1456.82 to 1517.08 um), on met2
+# tracks at least a micron inside them.
 set pin_pitch(west) 4.8
-set apb_pin_range {1457.36 1515.62}
-set scan_pin_range {1477.36 1495.62}
+set apb_pin_range {1457.97 1515.93}
+set scan_pin_range {1477.75 1495.23}
 
 # Clock balance
 # The window ends a margin after the latest flop of the first round and holds for the later rounds, and no
 # leaf within the guard of an edge decides a pad.
 set balance_margin 0.02
 set balance_guard 0.005
+
+# Path report groups
+# The port-1 words of the delay-line column travel round the macros to MAC2 and MAC3, and the APB nets run through
+# the north channel.
+set named_paths {
+  {port1_mac2 {registers u_fir_decim.u_delay_?.read_data1*} {registers {u_fir_decim.g_mac\[2\].*}}}
+  {port1_mac3 {registers u_fir_decim.u_delay_?.read_data1*} {registers {u_fir_decim.g_mac\[3\].*}}}
+  {apb_inputs {ports {paddr* psel penable pwrite pwdata* pstrb*}} {registers u_*}}
+  {apb_outputs {registers u_*} {ports {prdata* pready pslverr}}}
+}
