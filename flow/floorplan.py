@@ -368,6 +368,9 @@ for edge, patterns, span in (("north", "north_pins", "apb_pin_range"), ("south",
              f"{um(delay_line[0].getBBox().xMin()):.2f} um")
     if low <= row_end:
         fail(f"{edge} pins at {low} um overlap the capture row, which ends at {row_end:.1f} um")
+    if arrangement == "column":
+        # Keep the pin shapes inside the range, whose ends lie half a pin width beyond the end pins' tracks
+        low, high = low + 0.07, high - 0.07
     step = (high - low) / max(len(bterms) - 1, 1)
     positions = [on_track(low + index * step, 0.23, 0.46) for index in range(len(bterms))]
     place_pins(edge, bterms, positions)

@@ -29,10 +29,10 @@ set row_min 14.0
 # Pins
 # The west pins keep release 1.0's order at the widest pitch that fits the centre band. The APB and scan pins
 # lie over the channels between the capture rows and the delay-line column (1456.82 to 1517.08 um), on met2
-# tracks at least a micron inside them.
+# tracks at least a micron inside them. Each range holds the pins' shapes, 0.14 um wide.
 set pin_pitch(west) 4.8
-set apb_pin_range {1457.97 1515.93}
-set scan_pin_range {1477.75 1495.23}
+set apb_pin_range {1457.90 1516.00}
+set scan_pin_range {1477.68 1495.30}
 
 # Clock balance
 # The window ends a margin after the latest flop of the first round and holds for the later rounds, and no
