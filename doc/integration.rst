@@ -324,8 +324,8 @@ West   Nothing. The modulator's met3 pins meet the block's at the y of
        release 2.0's west pin map, from 489.26 to 818.38 um.
 East   Access on met3 to the 18 pins between y = 575.62 and 691.22 um,
        and met5 to every strap end
-North  Access on met2 between x = 1457.97 and 1515.93 um
-South  Access on met2 between x = 1477.75 and 1495.23 um
+North  Access on met2 between x = 1457.90 and 1516.00 um
+South  Access on met2 between x = 1477.68 and 1495.30 um
 =====  =================================================================
 
 The generated tables of this note (pins, clock arrivals, models, straps,

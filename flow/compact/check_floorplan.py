@@ -256,11 +256,19 @@ for macro in macros:
 # Check that each port-1 read register of the column lies in the band beyond its macro's port-1 edge
 for macro, side in ((delay_a, "north"), (delay_b, "south")):
     box = macro.getBBox()
+    # Follow each dout1 net through the buffers that repair may have added
     registers = []
-    for iterm in macro.getITerms():
-        if iterm.getMTerm().getName().startswith("dout1[") and iterm.getNet() is not None:
-            registers += [load.getInst() for load in iterm.getNet().getITerms()
-                          if load.isInputSignal() and load.getMTerm().getName() == "D"]
+    nets = [iterm.getNet() for iterm in macro.getITerms()
+            if iterm.getMTerm().getName().startswith("dout1[") and iterm.getNet() is not None]
+    while nets:
+        net = nets.pop()
+        for load in net.getITerms():
+            master = load.getInst().getMaster().getName()
+            if load.isInputSignal() and load.getMTerm().getName() == "D" and "dfxtp" in master:
+                registers.append(load.getInst())
+            elif load.isInputSignal() and re.search(r"__(clk)?buf_\d+$", master):
+                nets += [output.getNet() for output in load.getInst().getITerms()
+                         if output.isOutputSignal() and output.getNet() is not None]
     outside = [inst.getName() for inst in registers
                if (inst.getBBox().yMin() < box.yMax() if side == "north" else inst.getBBox().yMax() > box.yMin())]
     report(len(registers) == 32 and not outside, f"{side} port-1 read registers",
