@@ -207,3 +207,30 @@ record of each run that decided something sits beside this table.
      - 0
      - 293,688 / 295,714
      - r18-clean-signoff.rst
+   * - r19
+     - one make signoff of releases 1.0 and 1.1 from a clean clone after the settings change (commit f7ff160)
+     - +0.379 / +0.100
+     - 0.00
+     - +0.049 / +0.048
+     - 0
+     - 0
+     - 293,688 / 295,714
+     - r19-settings-apart.rst
+   * - r20
+     - release 2.0, global route of the first placement
+     - +1.376 at placement
+     - 0.00
+     - +0.116
+     - 774
+     - not run
+     - not reached
+     - r20-compact-trials.rst
+   * - r20
+     - release 2.0, sign-off of the second placement, failed on a fault and the record
+     - +0.871
+     - 0.00
+     - +0.059
+     - 0
+     - 0
+     - 287,525
+     - r20-compact-trials.rst

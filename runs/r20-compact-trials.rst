@@ -62,3 +62,26 @@ the second padded 6, and the third found none.
 
 The worst setup path after the global route runs from ``u_decim_ctrl.frame_cycle[1]`` to the accumulators of
 MAC3 (+0.12 ns), through three placement buffers across the centre band.
+
+Routing, post-route ECO and a first sign-off
+============================================
+
+Detailed routing ended with 0 violations and one antenna pin left for the ECO. On the extracted parasitics the
+routed design had +0.876 ns of setup at ss and +0.059 ns of hold at ff before the ECO, and a clk_core skew of
+0.598 ns at ss. The ECO padded 5 early leaves into a window of 2.480 to 3.000 ns and changed 11 cells in both modes.
+
+The hand-off stopped at the abstract check, which failed on the four end pins of the APB and scan ranges: their
+shapes reached 0.07 um past ranges that named the end pins' centres. The ranges now hold the shapes, and the
+floorplan keeps the centres half a pin width inside them, so every pin keeps its track. A sign-off of this build
+passed every check but two:
+
+::
+
+   ERROR faults       0 of 1 items passed, 7 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sdadc_dbe_compact (not signed off): 29 passed; failed: faults, record
+
+The fault compact_macro_spacing failed on the clean copy, because the floorplan check counted only the registers
+on the dout1 nets themselves and found 31 of 32 where repair had buffered one net. The check now follows repair
+buffers. The record had no row for the new configuration yet. Every own script but the abstract check passed on
+this build, which run r22 then rebuilt from a clean clone.
