@@ -29,3 +29,18 @@ sdadc_dbe-1v1,setup_slack_ns,0.100021
 sdadc_dbe-1v1,synth_cells,40546
 sdadc_dbe-1v1,timed_endpoints,12729
 sdadc_dbe-1v1,wire_length_um,1.70849e+06
+sdadc_dbe_compact,bench_cycles_per_sample,16
+sdadc_dbe_compact,bench_latency_cycles,284
+sdadc_dbe_compact,cell_area_um2,287525
+sdadc_dbe_compact,core_area_um2,2.52667e+06
+sdadc_dbe_compact,die_area_um2,2.59638e+06
+sdadc_dbe_compact,excepted_endpoints,758
+sdadc_dbe_compact,exceptions,18
+sdadc_dbe_compact,hold_slack_ns,0.058853
+sdadc_dbe_compact,max_delays_ns,12
+sdadc_dbe_compact,period_ns,12.698
+sdadc_dbe_compact,power_mw,99.4114
+sdadc_dbe_compact,setup_slack_ns,0.871242
+sdadc_dbe_compact,synth_cells,40546
+sdadc_dbe_compact,timed_endpoints,12745
+sdadc_dbe_compact,wire_length_um,1.38562e+06
