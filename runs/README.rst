@@ -234,3 +234,12 @@ record of each run that decided something sits beside this table.
      - 0
      - 287,525
      - r20-compact-trials.rst
+   * - r22
+     - one make compact-signoff of release 2.0 from a clean clone (commit 42e6d12)
+     - +0.871
+     - 0.00
+     - +0.059
+     - 0
+     - 0
+     - 287,525
+     - r22-release-2v0.rst

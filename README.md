@@ -10,6 +10,12 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 ![Routed layout of run r12](runs/r12-routed.png)
 
+| release 1.0, 2538.28 x 1588.48 um (run r19) | release 2.0, 2039.64 x 1272.96 um (run r22) |
+|---|---|
+| ![Release 1.0 routed](runs/r19-release-1v0-scaled.png) | ![Release 2.0 routed](runs/r22-release-2v0.png) |
+
+Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they compare at one scale.
+
 | release 1.0, cells that the ECO removes in red (run r17) | release 1.1, cells that the ECO added in red (run r17) |
 |---|---|
 | ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
@@ -18,8 +24,9 @@ two ping-pong buffers for replay or readout over APB4. The block is one flat lev
 
 | release | what it is | commit of its figures | run |
 |---|---|---|---|
-| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17 and r18 | r12, r15, r17, r18 |
-| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18 | r17, r18 |
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18 and r19 | r12, r15, r17, r18, r19 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18 and r19 | r17, r18, r19 |
+| 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22) | r20, r22 |
 
 ### Release 1.0
 
@@ -60,6 +67,29 @@ stages on `build/sdadc_dbe/final.odb`, each saving its database in `build/sdadc_
 order, outline, placement and the clock tree, with each removed cell and each new flop named. `make eco-signoff`
 runs that sign-off and every own script of release 1.0 again in the patched copy, whose build folder is the
 ECO's.
+
+### Release 2.0
+
+Each receive channel of the chip holds one copy of the block, and the cost-down receiver needs each copy in at most
+2.60 mm² of die, against release 1.0's 4.03 mm². Release 2.0 is release 1.1's function, the patched copy that
+`make eco-source` writes, synthesized, placed, clocked, routed and signed off again in a die of 2039.64 x 1272.96 um
+(2,596,380 um², 1.602:1). Every target but the outline is release 1.0's, and so are the port edges and pin order.
+The pin positions are release 2.0's own, given in `doc/interface.rst` (Pin positions of release 2.0), and the
+integration notes require them of the modulator in the compact chip.
+
+The flow is release 1.0's. It reads release 2.0's settings, `flow/compact/settings.tcl`, through `FLOW_SETTINGS`,
+and builds in `build/sdadc_dbe_compact`. The settings turn on what release 2.0 does differently:
+
+| stage | release 2.0 | why |
+|---|---|---|
+| floorplan | die sized from the 2.60 mm² target at 1.6:1; capture macros in two rows at the west, delay-line macros stacked in an east column (A in R0 above B in MX) across a 60.26 um channel; west pins in release 1.0's order at 4.389 um about `clk_core`; APB and scan pins over the channels | `doc/specification.rst`, Floorplan of release 2.0 (design review C2, C4) |
+| global placement | soft blockages over the bands beyond the column's port-1 edges, and `flow/compact/read_registers.py` puts the 64 port-1 read registers beside `dout1` | run r20's first global route overflowed by 774 over macro A (`runs/r20-compact-trials.rst`) |
+| clock balance | window end 20 ps after the latest flop of the first round, held for the later rounds; no leaf within 5 ps of an edge decides a pad | design review C3 |
+| checks | `flow/compact/check_floorplan.py` in place of release 1.0's floorplan check, and named path groups for the port-1 words into MAC2 and MAC3 and the APB nets | design review C1, C5 |
+
+`signoff/sdadc_dbe_compact.toml` signs release 2.0 off with `signoff/sdadc_dbe_compact.limits.toml`, the locked copy
+of release 1.0's limits with the die goal of at most 2,600,000 um². Releases 1.0 and 1.1 keep their settings,
+stages and windows.
 
 ## Targets and measured results
 
@@ -119,14 +149,69 @@ Every figure comes from run r17 (`runs/r17-release-1v1.rst`), whose `make signof
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt; static IR drop | reported; 2% | 103.0 mW; 0.06% | signoff power, ir |
 
+### Release 2.0
+
+Every figure comes from run r22 (`runs/r22-release-2v0.rst`), one `make compact-signoff` from a clean clone of
+commit 42e6d12. SRAM timing rests on the same typical-only views as release 1.0.
+
+| target | limit | measured (run r22) | source |
+|---|---|---|---|
+| sign-off of release 2.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 31 checks | `signoff run signoff/sdadc_dbe_compact.toml` |
+| die area, ratio | at most 2.60 mm², 1.5 to 1.7, long west to east | 2,596,380 um², 2039.64 x 1272.96 um (1.602) | signoff goals, `flow/compact/check_floorplan.py` |
+| setup at ss with 5% OCV | slack at least 0 | +0.871 ns | signoff slack |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.059 ns (func and shift, ff) | signoff slack |
+| port-1 words into MAC2 and MAC3, setup at ss | slack at least 0 | +2.565 ns (MAC2), +3.345 ns (MAC3) | `flow/path_report.tcl`, groups `port1_mac2`, `port1_mac3` |
+| APB inputs and outputs through the north channel, setup at ss | slack at least 0 | +10.545 ns, +18.353 ns | `flow/path_report.tcl`, groups `apb_inputs`, `apb_outputs` |
+| clk_core insertion delay at ss | at most 3.5 ns | 2.980 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.490 ns at ss, 0.225 ns at ff | `flow/clock_report.tcl` |
+| scheduled offsets | within 1.5 ns | none scheduled | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.043 ns (ss), 0.073 ns (ff) | `flow/clock_report.tcl` |
+| clock balance at global routing | converged | 96 pads, converged in round 3 (release 1.0: 295) | `logs/grt_balance.log` |
+| hold buffers | under 8% of cell area | 0.56% (165 cells) | `flow/hold_report.py` |
+| clock trunk current | the kit's average and RMS rules | every segment within them | `flow/trunk_current.tcl` |
+| timing models against flat timing | within 30 ps, port and insertion arcs | within 18 ps, ss, tt and ff | `flow/model_check.py` |
+| latency and interval | at most 320 cycles, fixed; 16 | 284 and 16 after every reset | testbench workload run |
+| static IR drop | 2% per rail | 0.06% (1.1 mV) | signoff ir |
+| slew, capacitance, fanout | Liberty and 1 ns | no miss | signoff electrical |
+| scan chains | 8, within one flop | 370 to 371 flops, 1 lockup latch, every position as listed | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| layers | signals met1 to met4, power met4 and met5 | as stated | `flow/compact/check_floorplan.py`, signoff routing |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| cells | reported | 40,546 at synthesis, 45,672 placed, 287,525 um², 72.1% of the core | signoff size, placement |
+| coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
+| power, workload at tt | reported | 99.4 mW, of which 65.6 mW in the SRAMs | signoff power |
+
 ## What is closed and what is open
 
-Both releases are **signed off**. Run r17 built them from a clean clone (`make handoff`, then `make signoff`), and
-`signoff run --release` gives SIGNOFF PASS on each configuration from this checkout, lock, faults and record
-included (commit 1fb2004 on run r17's build): 31 checks for release 1.0 and 33 for release 1.1. Every own script
-passes on both builds. Run r18 then ran one `make signoff` from a clean clone of commit db78261, which built and
-signed off both releases with every own script and the record check, and ended with status 0 in 2 h 16 min
-(`runs/r18-clean-signoff.rst`). Nothing is open, so the repository has no `signoff/pending`.
+All three releases are **signed off**. Run r22 built release 2.0 with one `make compact-signoff` from a clean clone
+of commit 42e6d12 (status 0, 1 h 07 min, `runs/r22-release-2v0.rst`), and every own script of release 1.0 passes
+on its build. Run r19 rebuilt releases 1.0 and 1.1 with one `make signoff` from a clean clone of commit f7ff160
+(status 0, 2 h 10 min), equal to run r18's digests in every database. `make digest-check` passes on all three
+builds. `signoff run --release` gives SIGNOFF PASS on each configuration from this checkout, lock, faults and
+record included (commit d5b3bdc on runs r19's and r22's builds): 31 checks for release 1.0, 33 for release 1.1
+and 31 for release 2.0. Nothing is open, so the repository has no `signoff/pending`.
+
+The figures of release 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
+ad90d2f, and those of release 2.0 from run r22 at commit 42e6d12.
+
+Closed with release 2.0:
+
+- The flow reads its settings from `FLOW_SETTINGS`, with `flow/settings.tcl` as the default, and the build folder
+  is named apart from the top module (design review C1). Run r19 rebuilt releases 1.0 and 1.1 from a clean clone
+  after that change, and every database of both equals run r18's digests (`runs/r19-settings-apart.rst`).
+- Release 2.0's floorplan meets the die-area goal with 60.26 um between SRAMs and no row under 15 um, and its own
+  floorplan check, with a fault that moves macro A into the channel, covers spacing, orientation, row widths, used
+  macro edges, the port-1 read registers, pin sides, order and ranges, the die area and the ratio (C2, C4).
+- The port-1 words into MAC2 and MAC3 and the APB nets through the north channel are reported as named path groups
+  (C5), and the global route of the channels has no overflow.
+- `make digest-check` compares each release's databases and netlists, in flow order, with `runs/digests.tsv`, which
+  records the CPU model and thread count of the host that made them, and reports both builds' clock figures when
+  a release differs. `make digest-fault` sees it fail on a copy of the final DEF with one cell moved (C3).
+- Release 2.0's clock balance sets its window from its own tree's spread with a margin, keeps the window end of its
+  first round, and converged in three rounds with 96 pads.
+- Release 2.0 rebuilt exactly on this host: run r20's build at 6 threads in the project checkout and run r22's at
+  8 threads in a clean clone have equal databases at every stage, from `synth.v` to `final.def`. A rebuild of
+  release 1.0 on another host of the same kind matched run r12 to the last printed picosecond before the post-route
+  ECO and then differed by 22 ps of setup slack (run r13), which is the variation to expect of a rebuild elsewhere.
 
 Closed with release 1.1:
 
@@ -155,6 +240,20 @@ Closed with release 1.1:
   1.0's database against release 1.1's views. With the right database its three misses there are gone.
 
 Known weaknesses:
+
+- Release 2.0's balance moves its window start earlier until no leaf lies within 5 ps of it. The leaves lie about
+  a picosecond apart, so the start moved by 75 ps at global routing (2.585 to 2.510 ns) and by 70 ps in the
+  post-route ECO, and the window is that much wider than the 0.30 and 0.45 ns it is given.
+- Release 2.0's port-1 read registers are put beside `dout1` by a script after global placement, not by a fence:
+  an exclusive region made the global placer diverge (GPL-0304, run r20). Detailed placement and repair may still
+  move them, and the floorplan check holds each of the 64 to its band.
+- The digests hold for this host's CPU and thread count. A rebuild on another host is expected to differ below a
+  picosecond before the post-route stage (run r13) and is then reported with both builds' figures.
+- The generated tables of the integration notes (pins, clock arrivals, models, straps, power, scan chains) describe
+  release 1.0. Release 2.0's pin map is written out in the interface, and its other figures are in its own build's
+  reports.
+- Release 2.0's worst setup path runs from `u_decim_ctrl.frame_cycle[1]` to MAC3's accumulators across the centre
+  band (+0.871 ns at ss in run r22).
 
 - On another machine of the same kind a rebuild of release 1.0 padded 2 early leaves in the post-route ECO instead
   of 4, and gave setup +0.357 ns (r12 +0.379), skew 0.450 / 0.193 ns at ss / ff (0.449 / 0.191), hold +0.0484 ns
@@ -193,8 +292,9 @@ Known weaknesses:
 
 ## Hand-off views
 
-`make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, and `make monitor-eco` builds the same
-views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`. `doc/integration.rst`
+`make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, `make monitor-eco` builds the same
+views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`, and `make compact` builds
+them for release 2.0 under `build/sdadc_dbe_compact/`. `doc/integration.rst`
 lists each with its path and what the chip's integrators need to know: pin positions, keep-outs, the clock
 reference of the port budgets with the pin-to-register insertion per corner, power, resets and scan. Take every
 view of one release together, since the timing models, SPEF, netlists and chain list follow the database.
@@ -217,11 +317,12 @@ view of one release together, since the timing models, SPEF, netlists and chain 
 | `model/` | Python reference model, filter design and their pytest tests |
 | `tb/`, `tests/cases/` | self-checking testbench and the test vectors it reads, generated by `tests/cases/generate.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, scan and checks |
-| `signoff/` | sign-off configurations of both releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
+| `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, scan and checks, and the digest check |
+| `flow/compact/` | release 2.0: its settings, its floorplan check and the placement of the port-1 read registers |
+| `signoff/` | sign-off configurations of the three releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
 | `eco/` | release 1.1: RTL, model and testbench patches, ECO stage scripts and the generated frozen table |
 | `doc/` | specification, interface, review table, integration notes and skew schedule |
-| `runs/` | table of runs, run records, layout pictures |
+| `runs/` | table of runs, run records, layout pictures, release digests (`digests.tsv`, generated by `flow/digests.py`) |
 
 ## Tools
 
@@ -239,6 +340,9 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
 | `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 25 min |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min |
+| `make compact` | release 2.0: the patched copy, then synthesis through the hand-off views under `flow/compact/settings.tcl` in `build/sdadc_dbe_compact`; `make compact-STAGE` runs one stage or view, for example `make compact-place` | about 50 min |
+| `make compact-signoff` | `make compact` from a clean checkout, then `signoff run signoff/sdadc_dbe_compact.toml` and every own script of release 1.0 on release 2.0's build, with release 2.0's floorplan check; fails on any miss | about 1 h 10 min |
+| `make digest-check` | each release's databases and netlists against `runs/digests.tsv`; `make digest-record RUN=rNN RELEASES="2.0"` renews rows, and `make digest-fault` shows the check failing on a moved cell | under 1 min |
 | `make formal` | proof that the FIR word-index mutant changes no FIR output, and the unchanged copy seen to fail | about 1 min |
 
 Results land in `build/`, which you can make a link to a cache folder; every stage reruns only when the
