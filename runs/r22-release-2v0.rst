@@ -70,8 +70,9 @@ Release runs
 ============
 
 With run r19's builds of releases 1.0 and 1.1 and this run's build of release 2.0 in one build folder,
-``make handoff monitor-eco compact`` reran only release 1.0's floorplan stage, whose script had changed inside
-release 2.0's branch, and stopped at its unchanged database. ``make digest-check`` then passed for all three, and
+``make eco-source handoff monitor-eco compact`` wrote the patched copy, reran release 1.0's floorplan stage, whose
+script had changed inside release 2.0's branch, and stopped at its unchanged database. It also drew the ECO's two
+pictures again, and ran nothing else. ``make digest-check`` then passed for all three, and
 ``signoff run --release`` from the project checkout at commit d5b3bdc gave:
 
 ::
