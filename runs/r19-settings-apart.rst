@@ -30,7 +30,7 @@ Sign-off
    SIGNOFF PASS sdadc_dbe: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
    SIGNOFF PASS sdadc_dbe-1v1: 31 passed; not applicable: lock, levels, record
 
-Record was not applicable because the run recorded, and lock because the clone has no ``../shared``. Every own
+Record was not applicable because the run recorded, and lock because a clone in the cache folder has no locked limits beside it to compare. Every own
 script passed on both builds. The clock report after the tree stage gave release 1.0 a skew of 0.715 ns at ss on
 placement estimates, over the 0.6 ns target. The flow reports such a miss and goes on, and the balance at global
 routing brings it to 0.449 ns on the final database.

@@ -12,7 +12,7 @@ script of release 1.0 on its build. It ended with status 0 in 1 h 07 min.
    PASS  faults       1 of 1 items passed, 20 s
    SIGNOFF PASS sdadc_dbe_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
 
-Record was not applicable because the run recorded, and lock because the clone has no ``../shared``. The run that
+Record was not applicable because the run recorded, and lock because a clone in the cache folder has no locked limits beside it to compare. The run that
 made the build matches run r20's build of the same stages at 6 threads in every database, from ``synth.v`` to
 ``final.def``.
 
