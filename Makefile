@@ -9,9 +9,11 @@ SETTINGS ?= flow/settings.tcl
 BUILD_NAME ?= $(DESIGN)
 RTL_DIR ?= rtl
 BUILD := build/$(BUILD_NAME)
-SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
+SETTINGS_BASE ?=
+SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS_BASE) $(SETTINGS))
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
 GLOBAL_PLACE_HOOK ?=
+PLACE_HOOK ?=
 CHECK_WORK ?= build
 ifneq ($(SETTINGS),flow/settings.tcl)
 export FLOW_SETTINGS := $(SETTINGS)
@@ -54,7 +56,8 @@ $(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/
 	$(stamp)
 $(BUILD)/stamps/scan: $(BUILD)/global_place.odb flow/scan_stitch.py $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc FORCE
+$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc \
+  $(PLACE_HOOK) FORCE
 	$(stamp)
 FORCE:
 
@@ -86,8 +89,8 @@ global_place: $(BUILD)/global_place.odb
 $(BUILD)/global_place.odb: $(BUILD)/stamps/global_place
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/global_place.log
-	$(if $(GLOBAL_PLACE_HOOK),$(OPENROAD) -python $(GLOBAL_PLACE_HOOK) --input $@ --output $@ 2>&1 \
-	  | tee $(LOGS)/global_place_hook.log)
+	$(foreach hook,$(GLOBAL_PLACE_HOOK),$(OPENROAD) -python $(hook) --input $@ --output $@ 2>&1 \
+	  | tee $(LOGS)/global_place_$(basename $(notdir $(hook))).log || exit 1;)
 
 # Scan chains, stitched by location
 scan: $(BUILD)/scan.odb
@@ -101,6 +104,8 @@ place: $(BUILD)/place.odb
 $(BUILD)/place.odb: $(BUILD)/stamps/place
 	@mkdir -p $(LOGS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+	$(foreach hook,$(PLACE_HOOK),$(OPENROAD) -python $(hook) --input $@ --output $@ 2>&1 \
+	  | tee $(LOGS)/place_$(basename $(notdir $(hook))).log || exit 1;)
 
 # Layout picture of the placed design
 image: $(BUILD)/place.png
@@ -136,8 +141,25 @@ compact: eco-source
 compact-%: eco-source
 	$(COMPACT) $*
 
+# Release 2.1, release 2.0 with a field of spare cells
+# Spares are added after global placement and held in place after legalization. Name a stage after spare-, as in
+# make spare-place.
+SPARE_NAME := $(DESIGN)_2v1
+SPARE := $(MAKE) --no-print-directory SETTINGS=flow/spare/settings.tcl SETTINGS_BASE=flow/compact/settings.tcl \
+  BUILD_NAME=$(SPARE_NAME) RTL_DIR=build/$(DESIGN)_1v1/project/rtl FLOORPLAN_CHECK=flow/compact/check_floorplan.py \
+  GLOBAL_PLACE_HOOK="flow/compact/read_registers.py flow/spare/spares.py" PLACE_HOOK=flow/spare/fix_spares.py \
+  CHECK_WORK=build/$(SPARE_NAME)/checks
+.PHONY: spare
+spare: eco-source
+	$(SPARE) handoff
+spare-%: eco-source
+	$(SPARE) $*
+
 # Release 1.1 ECO
 include eco/eco.mk
+
+# Release 2.2 metal-only ECO
+include eco/metal/metal.mk
 
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml

@@ -35,7 +35,10 @@ South  Scan nets from the tester                                      Access on 
 Every pin is a rectangle on the edge, 1 um deep, and is reached from
 outside on its own layer. The table gives the centre of each pin along its
 edge (y on the west and east edges, x on the north and south edges), from
-bit 0 to the highest bit.
+bit 0 to the highest bit. Pins stand on routing tracks, so neighbours in a
+bus can be a track closer or further apart than the nominal pitch, and the
+table then gives the smallest and largest spacing. The abstract gives every
+pin's exact position.
 
 .. include:: integration_figures.inc
    :start-after: .. pins-start
@@ -328,9 +331,58 @@ North  Access on met2 between x = 1457.90 and 1516.00 um
 South  Access on met2 between x = 1477.68 and 1495.30 um
 =====  =================================================================
 
-The generated tables of this note (pins, clock arrivals, models, straps,
-power and scan chains) describe release 1.0. Release 2.0's figures come
-from its own build.
+The generated tables in the sections above describe release 1.0. Release
+2.0's own tables follow, from its own build.
+
+Figures of release 2.0
+----------------------
+
+Release 2.0 has release 1.0's ports, layers and pin order, and eight scan
+chains whose longest has 371 flops, as in release 1.0. Its tables differ
+in the geometry and in the timing that follows from it. The west pins
+stand 4.08 or 4.76 um apart, and the APB and scan pins a few met2 tracks
+apart. Every clock arrives earlier, pclk by the largest margin, and other
+registers serve as the references. The shorter die has fewer and shorter
+supply straps, and the workload power is a little lower. Release 1.1's
+CTRL[3] register puts one more pclk flop ahead of chain 5's lockup latch.
+What the sections above say about their tables holds for release 2.0's
+tables too.
+
+The pins of release 2.0:
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+The clock arrivals from each clock pin, in ns, and the reference registers
+that the port budgets count from:
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+The timing models against the flat block, with the tolerance of the
+section Timing models:
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. model-start
+   :end-before: .. model-end
+
+The supply straps, and the drop along them:
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+The scan chains in shift order:
+
+.. include:: integration_figures_2v0.inc
+   :start-after: .. scan-start
+   :end-before: .. scan-end
 
 Hand-off views of release 2.0
 -----------------------------
@@ -356,16 +408,98 @@ Take every view of release 2.0 together, and never mix them with release
 pin positions and their own timing.
 
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with a field of spare cells in its base
+layers, so it differs from release 1.0 as release 2.0 does, and its spare
+flops add leaves to the clock trees and flops to the scan chains. Its
+outline, pins and port budgets are release 2.0's, and its tables come from
+its own build.
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. model-start
+   :end-before: .. model-end
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+.. include:: integration_figures_2v1.inc
+   :start-after: .. scan-start
+   :end-before: .. scan-end
+
+
+Release 2.2
+===========
+
+Release 2.2 changes the function of release 2.1 by rewiring spare cells on
+the lower metal layers of release 2.1's final database. Its cells, pins,
+outline and supply straps are release 2.1's, so its tables differ from
+release 1.0's as release 2.1's do, and its timing models, clock arrivals
+and power come from its own build.
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. model-start
+   :end-before: .. model-end
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+.. include:: integration_figures_2v2.inc
+   :start-after: .. scan-start
+   :end-before: .. scan-end
+
+
 Renewing the figures
 ====================
 
-The tables of this note are generated from the build, and the ones in the
-repository come from the build of run r12, the release 1.0 sign-off.
-``make signoff`` runs the model check, so after the release run you renew
-the tables with::
+The tables of this note are generated from each release's own build. In
+the repository, release 1.0's come from the build of run r19, whose final
+database equals that of run r12, the release 1.0 sign-off, and release
+2.0's from the build of run r22. Each was read with the report of its
+release's ``signoff run --release`` on that build.
+
+``make signoff`` and ``make compact-signoff`` run the model check, so
+after the release run you renew the tables of releases 1.0 and 2.0 with::
 
    make integration-figures RUN=rNN
+   make compact-integration-figures RUN=rNN
 
-``make integration-figures`` reads the hand-off views, the model check and
-the last sign-off report, and writes ``doc/integration_figures.inc``.
-Commit it with the run.
+The target reads the build's hand-off views, scan chain list and final
+database, the model check under the build's check folder and the sign-off
+report in ``build/signoff`` under the build folder's name, and writes
+``doc/integration_figures.inc`` for release 1.0 and
+``doc/integration_figures_2v0.inc`` for release 2.0. It takes the release
+from the build folder's name, so on ``build/sdadc_dbe_2v1`` and
+``build/sdadc_dbe_2v2`` it writes ``doc/integration_figures_2v1.inc`` and
+``doc/integration_figures_2v2.inc``. To read another sign-off report, for
+example that of a release run in ``build/signoff/release_sdadc_dbe``, give
+its path as ``FIGURES_SIGNOFF``. The generator stops with a FAIL line on a
+missing input, an unreadable line and a sign-off report that did not judge
+the build's own ``final.odb``. Commit the tables with the run.

@@ -133,11 +133,21 @@ model-check:
 	  | tee $(LOGS)/model_check.log
 
 # Figures of the integration notes, from the hand-off views, the model check and the last sign-off run
-# RUN names the run that built them, as in runs/.
+# RUN names the run that built them, as in runs/. The release follows from the build folder, and each release
+# writes its own include file. FIGURES_SIGNOFF names the sign-off report where its folder is not the build's name.
+FIGURES_RELEASE_$(DESIGN) := 1.0
+FIGURES_RELEASE_$(DESIGN)_compact := 2.0
+FIGURES_RELEASE_$(DESIGN)_2v1 := 2.1
+FIGURES_RELEASE_$(DESIGN)_2v2 := 2.2
+FIGURES_RELEASE ?= $(FIGURES_RELEASE_$(BUILD_NAME))
+FIGURES_SIGNOFF ?= build/signoff/$(BUILD_NAME)/report.json
+FIGURES_OUTPUT ?= doc/integration_figures$(if $(filter-out 1.0,$(FIGURES_RELEASE)),_$(subst .,v,$(FIGURES_RELEASE))).inc
 integration-figures:
-	$(PYTHON) flow/integration_figures.py --build $(BUILD) --model-check $(CHECK_WORK)/model_check/model_check.tsv \
-	  --signoff build/signoff/$(DESIGN)/report.json --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
-	  --run $(RUN) --output doc/integration_figures.inc
+	@test -n "$(RUN)" || { echo "integration-figures: FAIL, give RUN=rNN"; exit 1; }
+	@test -n "$(FIGURES_RELEASE)" || { echo "integration-figures: FAIL, no release for $(BUILD), give FIGURES_RELEASE"; exit 1; }
+	$(PYTHON) flow/integration_figures.py --build $(BUILD) --release $(FIGURES_RELEASE) \
+	  --model-check $(CHECK_WORK)/model_check/model_check.tsv --signoff $(FIGURES_SIGNOFF) \
+	  --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --run $(RUN) --output $(FIGURES_OUTPUT)
 
 # Clock targets on the final database: insertion, skew, offsets and the read-register rule
 clock-report: $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef
