@@ -158,7 +158,7 @@ rows = max(1, round((y1 - y0) / row_pitch))
 row_step = (y1 - y0) / rows
 for row in range(rows):
     y = y0 + row_step * (row + 0.5)
-    offset = pitch / 2 if row % 2 else pitch / 4
+    offset = pitch / 2 if row % 2 else 0.0
     x = x0 + offset
     while x < x1:
         near = numpy.hypot(functional[:, 0] - x, functional[:, 1] - y) < reach
