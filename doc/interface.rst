@@ -202,7 +202,8 @@ IRQ_STATUS that a write can clear.
 =========  ============  ======  ==========  ==========================================================
 Address    Name          Access  Default     Fields
 =========  ============  ======  ==========  ==========================================================
-0x000      ID            RO      0x44424501  Block identifier
+0x000      ID            RO      by release  Block identifier, 0x44424501 in releases 1.0 to 2.1 and 0x44424502 in
+                                             release 2.2, [7:0] revision
 0x004      CTRL          RW      0x00000000  [0] lms_enable, [1] tone_enable, [2] monitor_enable,
                                              [3] monitor_any_sign (release 1.1)
 0x008      TONE          RW      0x00000040  [11:0] half_period in cycles
@@ -390,6 +391,57 @@ word. A change during a freeze or a hold-off, or while monitor_enable is 0,
 has no other effect, because the run length is already held at 0 then. The
 bit reads back in CTRL, returns to 0 with either reset, and is restored in
 the core by the resend after a core reset.
+
+Tone at a modulator reset (release 2.2)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.2, ``mod_tone`` in cycle c carries the tone of cycle c - 1 only
+when ``mod_reset`` is low in both cycles, and is 0 otherwise. The tone
+generator restarts at phase 0 in every cycle in which ``mod_reset`` is high,
+as it does in a cycle in which TONE or REF_DELAY has changed. Releases 1.0 to
+2.1 force ``mod_tone`` to 0 only in a core reset and in scan, and leave the
+tone running through a monitor reset.
+
+The table gives a monitor reset in release 2.2, with w, R and H as in the
+table above, R at least 1, and the tone running with TONE.half_period P and
+delays D_k, unchanged during the reset.
+
+==============================================  ==============================================
+Event                                           Cycles
+==============================================  ==============================================
+``mod_reset`` high                              w + 4 to w + R + 3
+``mod_tone`` 0                                  w + 4 to w + R + P + 4
+Tone phase held at 0                            w + 5 to w + R + 4
+Tone phase j (0 to 2P - 1)                      w + R + 4 + j, repeating every 2P cycles
+``mod_tone`` 1, first time                      w + R + P + 5 to w + R + 2P + 4
+r_k 1, first time                               w + R + D_k + P + 4 to w + R + D_k + 2P + 3
+LMS frozen                                      w + 3 to w + R + H + 3
+First sample of a capture armed in the freeze   w + R + H + 4, at tone phase H modulo 2P
+==============================================  ==============================================
+
+The references count the tone before the restart as 0, so r_k stays 0 until
+the restarted tone has passed its delay. A capture armed in the freeze saves
+the phases of its first sample's cycle. With H = 0 that is the restart itself,
+tone phase 0 and reference phases -D_k, and its replay meets the references
+that the same samples met live. A capture at next chirp starts at the first
+chirp from w + R + H + 4 on. With R = 0 there is no ``mod_reset`` pulse and
+the tone runs on. ``scan_mode`` forces ``mod_reset`` to 1 and ``mod_tone`` to
+0 at the pins, and does not restart the generator.
+
+A core reset gives the following in every release. r0 is the first cycle
+after the reset, as defined under Resets.
+
+==============================================  ==============================================
+Event                                           Cycles
+==============================================  ==============================================
+``mod_reset`` rises and ``mod_tone`` falls      on one edge, the third clk_core edge after
+                                                ``rst_core_n`` falls, or the fourth when the
+                                                fall is close to an edge
+``mod_reset`` 1, ``mod_tone`` 0                 to r0
+``mod_reset`` 0, unless the monitor raises it   from r0 + 1
+``mod_tone`` 0, tone generator idle at phase 0  from r0 + 1 until the resend sets
+                                                CTRL.tone_enable, after which the tone starts
+==============================================  ==============================================
 
 Capture and replay
 ------------------
