@@ -227,6 +227,13 @@ signoff: handoff
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
+# Spare field of release 2.1 and 2.2 against its targets
+.PHONY: field-report
+field-report: $(BUILD)/final.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -python flow/spare/field_report.py --database $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt \
+	  --output $(BUILD)/reports/spare_field.tsv 2>&1 | tee $(LOGS)/field_report.log
+
 # Whole sign-off of release 2.0, then the project's own checks on its build
 .PHONY: compact-signoff
 compact-signoff: compact
@@ -234,6 +241,16 @@ compact-signoff: compact
 	signoff run signoff/$(COMPACT_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(COMPACT_NAME) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(COMPACT) $$check || { echo "compact-signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Whole sign-off of release 2.1, then release 2.0's own checks and the field report on its build
+.PHONY: spare-signoff
+spare-signoff: spare
+	@status=0; \
+	signoff run signoff/$(COMPACT_NAME)-2v1.toml $(SIGNOFF_FLAGS) --out build/signoff/$(SPARE_NAME) || status=1; \
+	for check in $(OWN_CHECKS) field-report; do \
+	  $(SPARE) $$check || { echo "spare-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

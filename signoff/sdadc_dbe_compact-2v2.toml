@@ -7,3 +7,34 @@ design = "build/sdadc_dbe_2v2/design.json"
 synth = "build/sdadc_dbe_2v2/synth.v"
 odb = "build/sdadc_dbe_2v2/final.odb"
 gds = "build/sdadc_dbe_2v2/final.gds"
+
+# Base layers, pins, outline and clock tree of release 2.1, and its wiring from via3 up
+[frozen]
+start = "build/sdadc_dbe_2v1/final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via3", "met4", "via4", "met5"]
+
+# Targets of the metal-only ECO
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Fault for the project's own comparison of the upper layers
+[[fault]]
+name = "changed_upper_wire"
+build = "openroad -no_init -no_splash -exit -python tests/faults/changed_upper_wire.py build/sdadc_dbe_2v2/final.odb build/sdadc_dbe_2v2/final.odb"
+command = "openroad -no_init -no_splash -exit -python eco/metal/compare_layers.py build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v2/final.odb"
+says = "compare_layers: FAIL"
+needs = ["build/sdadc_dbe_2v1/final.odb", "build/sdadc_dbe_2v2/final.odb"]
