@@ -228,11 +228,13 @@ signoff: handoff
 	exit $$status
 
 # Spare field of release 2.1 and 2.2 against its targets
+# The synthesized netlist of release 2.1 names the logic cells from which the reach is measured.
+FIELD_NETLIST ?= $(BUILD)/synth.v
 .PHONY: field-report
 field-report: $(BUILD)/final.odb
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -python flow/spare/field_report.py --database $(BUILD)/final.odb --chains $(BUILD)/scan_chains.txt \
-	  --output $(BUILD)/reports/spare_field.tsv 2>&1 | tee $(LOGS)/field_report.log
+	  --netlist $(FIELD_NETLIST) --output $(BUILD)/reports/spare_field.tsv 2>&1 | tee $(LOGS)/field_report.log
 
 # Whole sign-off of release 2.0, then the project's own checks on its build
 .PHONY: compact-signoff

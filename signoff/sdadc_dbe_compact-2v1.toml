@@ -11,3 +11,19 @@ stage = "final"
 synth = "build/sdadc_dbe_2v1/synth.v"
 odb = "build/sdadc_dbe_2v1/$stage.odb"
 gds = "build/sdadc_dbe_2v1/final.gds"
+
+# Faults for the field report
+# Each build damages the copy's final database in place, and each command is the Makefile's call of the report.
+[[fault]]
+name = "removed_cluster"
+build = "openroad -no_init -no_splash -exit -python tests/faults/removed_cluster.py build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v1/synth.v"
+command = "FLOW_SETTINGS=flow/spare/settings.tcl openroad -no_init -no_splash -exit -python flow/spare/field_report.py --database build/sdadc_dbe_2v1/final.odb --chains build/sdadc_dbe_2v1/scan_chains.txt --netlist build/sdadc_dbe_2v1/synth.v"
+says = "field_report: ERROR reach"
+needs = ["build/sdadc_dbe_2v1/final.odb", "build/sdadc_dbe_2v1/scan_chains.txt", "build/sdadc_dbe_2v1/synth.v"]
+
+[[fault]]
+name = "floating_spare_input"
+build = "openroad -no_init -no_splash -exit -python tests/faults/floating_spare_input.py build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v1/final.odb"
+command = "FLOW_SETTINGS=flow/spare/settings.tcl openroad -no_init -no_splash -exit -python flow/spare/field_report.py --database build/sdadc_dbe_2v1/final.odb --chains build/sdadc_dbe_2v1/scan_chains.txt --netlist build/sdadc_dbe_2v1/synth.v"
+says = "field_report: ERROR spare_00_sdfxtp/D is unconnected"
+needs = ["build/sdadc_dbe_2v1/final.odb", "build/sdadc_dbe_2v1/scan_chains.txt", "build/sdadc_dbe_2v1/synth.v"]

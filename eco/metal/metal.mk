@@ -33,7 +33,7 @@ metal-test: metal-source
 METAL_SETTINGS := flow/settings.tcl flow/compact/settings.tcl flow/spare/settings.tcl eco/metal/settings.tcl
 METAL_MAKE := $(MAKE) --no-print-directory SETTINGS=eco/metal/settings.tcl \
   SETTINGS_BASE="flow/compact/settings.tcl flow/spare/settings.tcl" BUILD_NAME=$(METAL_NAME) RTL_DIR=$(METAL_TREE)/rtl \
-  FLOORPLAN_CHECK=flow/compact/check_floorplan.py CHECK_WORK=$(METAL)/checks
+  FLOORPLAN_CHECK=flow/compact/check_floorplan.py CHECK_WORK=$(METAL)/checks FIELD_NETLIST=build/$(SPARE_NAME)/synth.v
 METAL_RUN := FLOW_SETTINGS=eco/metal/settings.tcl
 METAL_LOGS := $(METAL)/logs
 SPARE_BUILD := build/$(SPARE_NAME)
