@@ -165,7 +165,7 @@ include eco/metal/metal.mk
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 .PHONY: test model-test function-test eco-test early
-test: model-test function-test eco-test ci-flow early
+test: model-test function-test eco-test metal-test ci-flow early
 
 # Reference model and filter design
 model-test:
