@@ -29,7 +29,9 @@ metal-test: metal-source
 
 # Stages of the ECO, each saving its database in $(METAL)
 # Every stage reads release 2.2's settings, which source release 2.1's, and starts from release 2.1's final
-# database. No stage adds, removes, moves or resizes a cell.
+# database. No stage adds, removes, moves or resizes a cell. The rules stand only in the top-level make, because
+# the sub-make that synthesizes and writes the views of release 2.2 has the same targets in its build folder.
+ifneq ($(BUILD_NAME),$(METAL_NAME))
 METAL_SETTINGS := flow/settings.tcl flow/compact/settings.tcl flow/spare/settings.tcl eco/metal/settings.tcl
 METAL_MAKE := $(MAKE) --no-print-directory SETTINGS=eco/metal/settings.tcl \
   SETTINGS_BASE="flow/compact/settings.tcl flow/spare/settings.tcl" BUILD_NAME=$(METAL_NAME) RTL_DIR=$(METAL_TREE)/rtl \
@@ -74,7 +76,7 @@ METAL_ROUNDS := 1 2 3
 $(METAL)/eco.odb: $(METAL)/stamps/timing
 	@mkdir -p $(METAL)/eco
 	@cp $(METAL)/eco_route.odb $(METAL)/eco_timing.odb
-	@cp $(METAL)/eco_nets.txt $(METAL)/eco/nets.txt
+	@cp $(METAL)/route/changed_nets.txt $(METAL)/eco/nets.txt
 	@for round in $(METAL_ROUNDS); do \
 	  for corner in $(METAL_CORNERS); do \
 	    $(METAL_RUN) EXTRACT_DATABASE=$(METAL)/eco_timing.odb CORNER=$$corner SPEF=$(METAL)/eco/eco_$$corner.spef \
@@ -95,7 +97,7 @@ $(METAL)/eco.odb: $(METAL)/stamps/timing
 	  $(METAL_RUN) METAL_INPUT=$(METAL)/eco_hold.odb METAL_NETS=$(METAL)/eco/hold_nets.txt METAL_OUTPUT=$(METAL)/eco_timing.odb \
 	    METAL_WORK=$(METAL)/route_hold THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl > $(METAL_LOGS)/eco_route_hold_$$round.log \
 	    2>&1 || { tail -3 $(METAL_LOGS)/eco_route_hold_$$round.log; exit 1; }; \
-	  cat $(METAL)/eco/hold_nets.txt >> $(METAL)/eco/nets.txt; \
+	  cat $(METAL)/route_hold/changed_nets.txt >> $(METAL)/eco/nets.txt; \
 	done; \
 	echo "eco: FAIL hold misses left after $(words $(METAL_ROUNDS)) rounds"; exit 1
 
@@ -129,3 +131,4 @@ metal-eco-signoff: metal-eco
 	  $(METAL_MAKE) -o $(METAL)/final.odb $$check || { echo "metal-eco-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+endif

@@ -298,13 +298,39 @@ proc antenna_misses {counts_file report_file} {
   return $pins
 }
 
-# Route in the scratch session, with up to two rounds of antenna repair by spare diodes
+# Read the held nets that the detailed router's violations name
+proc violating_neighbours {drc_report changed} {
+  set names {}
+  if {![file exists $drc_report]} {
+    return $names
+  }
+  set channel [open $drc_report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[lsearch -exact $changed $name] < 0 && [lsearch -exact $names $name] < 0} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  return $names
+}
+
+# Route in the scratch session, with up to three more rounds for antenna repair and blocked pins
 # A diode leaves its tie net, so the tie net is routed again with the changed nets, and its wire no longer
 # reaches the diode's pin. The reach is the spare field's distance from any functional cell to a cluster.
+# A held net whose met1 wire crosses a spare's input pin can leave the router no access to the pin, and it then
+# shorts the two. Such a neighbour is routed again with the changed nets in the next round, on met1 to met3,
+# unless its wiring reaches met4.
 set diode_reach [expr {150.0 * $dbu}]
 set start [clock seconds]
 set diodes_connected {}
-for {set round 1} {$round <= 3} {incr round} {
+set released {}
+for {set round 1} {$round <= 4} {incr round} {
   set channel [open $nets_file w]
   puts $channel [join $changed "\n"]
   close $channel
@@ -321,7 +347,30 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "route: round $round routed in [expr {[clock seconds] - $start}] s"
 
   set missed [antenna_misses $antenna_file $antenna_report]
-  if {[dict size $missed] == 0 || $round == 3} {
+  if {$round == 4} {
+    break
+  }
+
+  # Release the held neighbours that the router shorted, where their wiring stays below met4
+  set neighbours {}
+  foreach name [violating_neighbours $drc_report $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [reaches_upper_layers $net]} {
+      puts "route: the router's violations name $name, which stays held"
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $name
+    lappend released $name
+    lappend neighbours $name
+  }
+  if {[llength $neighbours] > 0} {
+    puts "route: round $round left violations with [llength $neighbours] held nets, routed again: $neighbours"
+    continue
+  }
+  if {[dict size $missed] == 0} {
     break
   }
 
@@ -408,6 +457,7 @@ set channel [open $report a]
 puts $channel "\nDetailed route violations: $drc ($drc_report)"
 puts $channel "Nets that miss the antenna rules in the scratch session: $missed_nets ($antenna_report)"
 puts $channel "Spare diodes connected: [llength $diodes_connected] ($work_dir/diodes.txt)"
+puts $channel "Held nets routed again for violations with the changed nets: [llength $released] [join $released " "]"
 puts $channel "Changed nets whose old wiring reached above $top_layer: [llength $upper] [join $upper " "]"
 close $channel
 
