@@ -9,7 +9,9 @@ review. Findings S1 to S6 come from a second review of the same kind, of the
 decisions that later fixed the interfaces between units. Findings T1 to T4
 come from a review of the signed-off block of run r06, and E1 to E4 from a
 review of the plan for the release 1.1 ECO. Findings C1 to C5 come from a
-review of the same kind of the plan for release 2.0, the compact outline.
+review of the same kind of the plan for release 2.0, the compact outline,
+and M1 to M5 from one of the plan for releases 2.1 and 2.2, the spare field
+and the metal-only ECO on it.
 Every finding was fixed in the specification as stated, and each row names
 the reference model test, testbench run (by its ``+test`` name), flow script
 or sign-off check that covers it.
@@ -370,3 +372,70 @@ or sign-off check that covers it.
        their read registers, are counted in the channel budget.
      - ``make compact-path-report``, named groups ``port1_mac2`` and
        ``port1_mac3``. The global-route congestion map of the channels
+   * - M1
+     - high
+     - Every spare held dont_touch stops the scan stitch, which must
+       connect the spare flops' scan pins, the tree builder, which moves
+       every sink's clock pin, and shift-mode hold repair, which buffers
+       their scan inputs (ODB-0370).
+     - Spare gates, delay cells, diodes, ties and tie nets are dont_touch,
+       and spare flops stay free. The field report checks that each spare
+       flop's data input is still tied, its clock comes from an ungated
+       leaf of its domain and its scan input from the chain's previous
+       element.
+     - Release 2.1's build through the tree and hold repair (runs r23 and
+       r25). ``make field-report``, and its fault
+       ``floating_spare_input`` in sign-off
+   * - M2
+     - high
+     - Release 2.0 routes signals on met1 to met4 and clocks on met3 and
+       met4. An incremental route of the routed database rips whole nets,
+       moves neighbours and clock trunks whatever their wire type, and
+       stops at old guides when the top layer is lowered, so via3 to met5
+       would change.
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every other net held as special wiring, on met1 to met3, and
+       their wiring is spliced into the patched database. A changed net
+       whose old wiring reached met4 stops the stage. A held neighbour that
+       blocks a spare's pin is routed again with the changed nets on met1
+       to met3 (run r23).
+     - Sign-off's [frozen] table of release 2.2 with layers via3, met4, via4
+       and met5. ``make metal-compare``, and its fault
+       ``changed_upper_wire`` in sign-off
+   * - M3
+     - medium
+     - A gate after the ``mod_tone`` port register makes the pin depend on
+       two registers, against the rule that only the ``scan_mode`` gate
+       follows a port register, and it can glitch when both change on one
+       edge.
+     - The gate is on the register's input. ``mod_tone_q`` takes the tone
+       only while ``mod_reset_request`` and ``mod_reset_q`` are both low, so
+       ``mod_tone`` falls on the edge on which ``mod_reset`` rises and stays
+       0 in the first cycle after it falls, which a one-cycle monitor reset
+       would otherwise fill with the old tone's last bit.
+     - Bench run ``tone_gate``. The path report's ``mod_tone`` output path
+       of release 2.2
+   * - M4
+     - medium
+     - A restart raised in the first cycle after ``mod_reset`` falls puts
+       phase 0 one cycle late. With a hold-off of 0, a capture armed during
+       the freeze takes its first sample in that cycle, saves the old
+       phase, and its replay references differ from the live ones.
+     - The tone generator is held at phase 0 while ``mod_reset_q`` is high,
+       by clearing its ``active`` register while ``mod_reset_request`` is
+       high, so phase 0 is in place when ``mod_reset`` falls.
+     - Bench run ``tone_restart`` (hold-off 0 and 7, replay against live
+       references). Model tests of the restart and the armed capture
+   * - M5
+     - low
+     - Clusters over the centre, middle and outer bands alone leave logic in
+       the edge strips and the channel beside macro A 200 to 400 um from a
+       spare, so the 150 um reach fails on the real build.
+     - Clusters on a grid over the whole core, and more wherever logic is
+       beyond 135 um at global placement, channels and edge strips
+       included. The reach is measured from the logic cells, which are the
+       cells of the synthesized netlist and the scan cells. The diodes,
+       clock leaves and wire buffers that the flow adds on existing nets
+       reach 397 um and are reported apart (run r23).
+     - ``make field-report`` on release 2.1's build, and its fault
+       ``removed_cluster`` in sign-off
