@@ -38,3 +38,13 @@ build = "openroad -no_init -no_splash -exit -python tests/faults/changed_upper_w
 command = "openroad -no_init -no_splash -exit -python eco/metal/compare_layers.py build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v2/final.odb"
 says = "compare_layers: FAIL"
 needs = ["build/sdadc_dbe_2v1/final.odb", "build/sdadc_dbe_2v2/final.odb"]
+
+# Fault for the spare mapping
+# The build takes every spare gate within reach of the tone register off the free list of the copy's start
+# database, and the command is the Makefile's call of the mapping.
+[[fault]]
+name = "used_spares"
+build = "openroad -no_init -no_splash -exit -python tests/faults/used_spares.py build/sdadc_dbe_2v1/final.odb build/sdadc_dbe_2v1/final.odb"
+command = "mkdir -p build/metal_fault && FLOW_SETTINGS=eco/metal/settings.tcl openroad -no_init -no_splash -exit -python eco/metal/map_spares.py --start build/sdadc_dbe_2v1/final.odb --netlist build/sdadc_dbe_2v2/synth.v --liberty $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib --output build/metal_fault/eco_map.odb --changes build/metal_fault/eco_changes.txt --nets build/metal_fault/eco_nets.txt --reach 150"
+says = "map_spares: FAIL"
+needs = ["build/sdadc_dbe_2v1/final.odb", "build/sdadc_dbe_2v2/synth.v"]

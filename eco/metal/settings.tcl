@@ -21,3 +21,11 @@ set start_dir $project_root/build/sdadc_dbe_2v1
 set eco_layers {met1 met3}
 set frozen_layers {via3 met4 via4 met5}
 set spare_map_reach 150.0
+
+# Path report groups
+# The rewired paths of the ECO are named beside release 2.0's groups: the tone into mod_tone_q, the restart into
+# tone_gen's active register, and the ID read into the two low bits of prdata.
+lappend named_paths \
+  {mod_tone_input {registers u_*} {registers u_mod_if.mod_tone_q*}} \
+  {tone_restart {registers u_*} {registers u_tone_gen.active*}} \
+  {id_read {ports {paddr* psel penable pwrite}} {registers {u_apb_regs.prdata\[[01]\]*}}}
