@@ -142,7 +142,7 @@ compact-%: eco-source
 	$(COMPACT) $*
 
 # Release 2.1, release 2.0 with a field of spare cells
-# Spares are added after global placement and held in place after legalization. Name a stage after spare-, as in
+# Spares are added after global placement, and the spare gates are held in place after legalization. Name a stage after spare-, as in
 # make spare-place.
 SPARE_NAME := $(DESIGN)_2v1
 SPARE := $(MAKE) --no-print-directory SETTINGS=flow/spare/settings.tcl SETTINGS_BASE=flow/compact/settings.tcl \

@@ -54,7 +54,11 @@ for number, cells in sorted(clusters.items()):
                 continue
             if low_net is None or iterm.getNet() is None or iterm.getNet().getName() != low_net.getName():
                 errors.append(f"{cell.getName()}/{pin} is not on spare_{number}_low")
-        cell.setPlacementStatus("FIRM")
+
+        # Hold the gates in place, and leave the flop free to move
+        # Repair may upsize a spare flop, which drives a scan chain, and legalization must then be able to move it.
+        if not cell.getMaster().isSequential():
+            cell.setPlacementStatus("FIRM")
 
 for error in errors[:20]:
     print(f"fix_spares: ERROR {error}")
@@ -63,4 +67,4 @@ if errors:
     sys.exit(1)
 design.writeDb(arguments.output)
 cells = sum(len(members) for members in clusters.values())
-print(f"fix_spares: {cells} spare cells in {len(clusters)} clusters intact and held in place; wrote {arguments.output}")
+print(f"fix_spares: {cells} spare cells in {len(clusters)} clusters intact, gates held in place; wrote {arguments.output}")
