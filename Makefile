@@ -262,20 +262,21 @@ spare-signoff: spare
 RELEASE_FILES := synth.v place.odb cts.odb grt.odb route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
 ECO_FILES := synth.v eco_patch.odb eco_scan.odb eco_route.odb eco_repair.odb eco_close1.odb eco.odb final.odb \
   final.def handoff/$(DESIGN).v
+METAL_FILES := synth.v eco_map.odb eco_route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
 DIGEST_RELEASES := 1.0:build/$(DESIGN):RELEASE_FILES 1.1:build/$(DESIGN)_1v1/work/$(DESIGN):ECO_FILES \
-  2.0:build/$(DESIGN)_compact:RELEASE_FILES
+  2.0:build/$(DESIGN)_compact:RELEASE_FILES 2.1:build/$(DESIGN)_2v1:RELEASE_FILES 2.2:build/$(DESIGN)_2v2:METAL_FILES
 digest-check:
 	@status=0; for entry in $(DIGEST_RELEASES); do \
 	  IFS=: read release folder files <<< "$$entry"; \
-	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; METAL_FILES) list="$(METAL_FILES)";; *) list="$(ECO_FILES)";; esac; \
 	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) || status=1; \
 	done; exit $$status
-RELEASES ?= 1.0 1.1 2.0
+RELEASES ?= 1.0 1.1 2.0 2.1 2.2
 digest-record:
 	@test -n "$(RUN)" || { echo "digest-record: give RUN=rNN"; exit 1; }
 	@for entry in $(foreach release,$(RELEASES),$(filter $(release):%,$(DIGEST_RELEASES))); do \
 	  IFS=: read release folder files <<< "$$entry"; \
-	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; METAL_FILES) list="$(METAL_FILES)";; *) list="$(ECO_FILES)";; esac; \
 	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) --record $(RUN) \
 	    || exit 1; \
 	done

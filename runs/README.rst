@@ -243,3 +243,30 @@ record of each run that decided something sits beside this table.
      - 0
      - 287,525
      - r22-release-2v0.rst
+   * - r23
+     - release 2.1 with the spare field, trial at placement and sign-off, failed on the record only
+     - +0.868
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 292,031
+     - r23-spare-trial.rst
+   * - r23
+     - release 2.2 on r23's release 2.1, sign-off, failed on the record only
+     - +0.868
+     - 0.00
+     - +0.076
+     - 0
+     - 0
+     - 292,031
+     - r23-spare-trial.rst
+   * - r25
+     - release 2.1 from a clean clone (commit 7111b19), stopped at global routing by a held spare flop
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - r25-spare-flop-overlap.rst
