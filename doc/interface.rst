@@ -92,7 +92,9 @@ Pin positions of release 2.0
 ----------------------------
 
 Release 2.0 has release 1.0's ports on the same edges and layers, in the
-same order along each edge, in a die of 2039.64 x 1272.96 um. Release
+same order along each edge, in a die of 2039.64 x 1272.96 um. Releases
+2.1 and 2.2 keep release 2.0's outline and every pin position below, and
+sign-off's frozen check holds release 2.2's pins to release 2.1's. Release
 1.0's positions are given in *sdadc_dbe integration*, section Placement.
 Each position below is the centre of a pin along its edge, measured from
 the lower left corner of the die (y on the west and east edges, x on the

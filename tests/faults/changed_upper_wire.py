@@ -1,6 +1,6 @@
 """Extra met4 wire on a signal net"""
 
-# Give the first signal net routed on met4 a 2 um met4 stub at its first met4 point, as an
+# Deliberate test bug: the first signal net routed on met4 gets a 2 um met4 stub at its first met4 point, as an
 # incremental route that rips up and reroutes a neighbour of the changed nets would leave it.
 
 import os

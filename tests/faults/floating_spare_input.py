@@ -1,6 +1,6 @@
 """Floating spare input"""
 
-# Take one spare input off its tie net and leave it floating, as a scan stitch or tree builder that
+# Deliberate test bug: one spare input leaves its tie net and floats, as a scan stitch or tree builder that
 # reconnects a spare flop's pins and drops its data input would leave it. The pin is the D input of the first
 # cluster's flop unless a third argument names another, as in spare_03_nand2_1/B.
 

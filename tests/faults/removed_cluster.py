@@ -1,6 +1,6 @@
 """Spare cluster removed"""
 
-# Remove the cells of one spare cluster, as a field laid too thin or an ECO that
+# Deliberate test bug: the cells of one spare cluster are removed, as a field laid too thin or an ECO that
 # deletes spares would leave it. The cluster taken is the one whose loss raises the largest distance from a
 # functional cell to the remaining clusters the most.
 

@@ -1,6 +1,6 @@
 """Spare gates used up beside the west port registers"""
 
-# Make every free spare gate within 300 um of the tone port register drive a net, as if
+# Deliberate test bug: every free spare gate within 300 um of the tone port register already drives a net, as if
 # an earlier change had taken them. The tone gate of the metal-only ECO then finds no free spare of any network
 # within the 150 um reach, and the spare mapping must fail.
 
