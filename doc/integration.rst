@@ -485,11 +485,14 @@ database equals that of run r12, the release 1.0 sign-off, and release
 2.0's from the build of run r22. Each was read with the report of its
 release's ``signoff run --release`` on that build.
 
-``make signoff`` and ``make compact-signoff`` run the model check, so
-after the release run you renew the tables of releases 1.0 and 2.0 with::
+``make signoff``, ``make compact-signoff``, ``make spare-signoff`` and
+``make metal-eco-signoff`` run the model check, so after the release run
+you renew the tables of each release with::
 
    make integration-figures RUN=rNN
    make compact-integration-figures RUN=rNN
+   make spare-integration-figures RUN=rNN
+   make metal-integration-figures RUN=rNN
 
 The target reads the build's hand-off views, scan chain list and final
 database, the model check under the build's check folder and the sign-off

@@ -123,6 +123,11 @@ metal-eco: spare metal-source
 	  --output $(METAL)/eco_spares.png 2>&1 \
 	  | tee $(METAL_LOGS)/eco_image.log
 
+# Tables of the integration notes from release 2.2's build
+.PHONY: metal-integration-figures
+metal-integration-figures:
+	$(METAL_MAKE) integration-figures
+
 # Whole sign-off of release 2.2, then release 2.0's own checks and the field report on its build
 metal-eco-signoff: metal-eco
 	@status=0; \
