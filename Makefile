@@ -159,7 +159,8 @@ spare-%: eco-source
 include eco/eco.mk
 
 # Release 2.2 metal-only ECO
-include eco/metal/metal.mk
+# The path is the checkout's, because release 1.1's patched tree runs this Makefile and links only the files of eco/.
+include $(dir $(abspath $(firstword $(MAKEFILE_LIST))))eco/metal/metal.mk
 
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
