@@ -43,7 +43,8 @@ METAL_CORNERS := ss tt ff
 
 $(METAL)/stamps/map: $(SPARE_BUILD)/final.odb $(METAL)/synth.v eco/metal/map_spares.py $(METAL_SETTINGS) FORCE
 	$(stamp)
-$(METAL)/stamps/route: $(METAL)/eco_map.odb eco/metal/route.tcl eco/metal/splice.py $(METAL_SETTINGS) FORCE
+$(METAL)/stamps/route: $(METAL)/eco_map.odb eco/metal/route.tcl eco/metal/splice.py eco/metal/map_spares.py \
+  $(METAL_SETTINGS) FORCE
 	$(stamp)
 $(METAL)/stamps/timing: $(METAL)/eco_route.odb eco/metal/timing.tcl eco/metal/hold_spares.py eco/metal/route.tcl \
   eco/metal/splice.py flow/eco_extract.tcl flow/extract.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc \
@@ -57,17 +58,33 @@ $(METAL)/synth.v: $(METAL)/design.json
 	$(METAL_MAKE) synth views
 
 # Map the difference onto free spares and tie off the gates it leaves without loads
+METAL_MAP := $(METAL_RUN) $(OPENROAD) -python eco/metal/map_spares.py --start $(SPARE_BUILD)/final.odb \
+  --netlist $(METAL)/synth.v --liberty $(CELL_LIBERTY) --output $(METAL)/eco_map.odb --changes $(METAL)/eco_changes.txt \
+  --nets $(METAL)/eco_nets.txt --reach 150
 $(METAL)/eco_map.odb: $(METAL)/stamps/map
 	@mkdir -p $(METAL_LOGS)
 	cp $(SPARE_BUILD)/scan_chains.txt $(METAL)/scan_chains.txt
-	$(METAL_RUN) $(OPENROAD) -python eco/metal/map_spares.py --start $(SPARE_BUILD)/final.odb --netlist $(METAL)/synth.v \
-	  --liberty $(CELL_LIBERTY) --output $@ --changes $(METAL)/eco_changes.txt --nets $(METAL)/eco_nets.txt \
-	  --reach 150 2>&1 | tee $(METAL_LOGS)/eco_map.log
+	$(METAL_MAP) 2>&1 | tee $(METAL_LOGS)/eco_map.log
 
 # Route the changed nets on met1 to met3 with every other net held, and splice them in
+# Where a held wire that cannot move leaves the router a violation at a spare, the change is mapped again without
+# that spare and routed again, up to three times.
 $(METAL)/eco_route.odb: $(METAL)/stamps/route
-	$(METAL_RUN) METAL_INPUT=$(METAL)/eco_map.odb METAL_NETS=$(METAL)/eco_nets.txt METAL_OUTPUT=$@ \
-	  METAL_WORK=$(METAL)/route THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl 2>&1 | tee $(METAL_LOGS)/eco_route.log
+	@rm -f $(METAL)/avoid_spares.txt
+	@for attempt in 1 2 3 4; do \
+	  if [ $$attempt -gt 1 ]; then \
+	    cat $(METAL)/route/blocked_spares.txt >> $(METAL)/avoid_spares.txt; echo >> $(METAL)/avoid_spares.txt; \
+	    echo "eco: mapping again without $$(tr '\n' ' ' < $(METAL)/route/blocked_spares.txt)"; \
+	    $(METAL_MAP) --avoid $(METAL)/avoid_spares.txt > $(METAL_LOGS)/eco_map_$$attempt.log 2>&1 \
+	      || { tail -3 $(METAL_LOGS)/eco_map_$$attempt.log; exit 1; }; \
+	    tail -1 $(METAL_LOGS)/eco_map_$$attempt.log; \
+	  fi; \
+	  $(METAL_RUN) METAL_INPUT=$(METAL)/eco_map.odb METAL_NETS=$(METAL)/eco_nets.txt METAL_OUTPUT=$@ \
+	    METAL_WORK=$(METAL)/route THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl > $(METAL_LOGS)/eco_route_$$attempt.log 2>&1 \
+	    && { grep "^route: PASS" $(METAL_LOGS)/eco_route_$$attempt.log; exit 0; }; \
+	  grep "^route: FAIL" $(METAL_LOGS)/eco_route_$$attempt.log; \
+	  [ -s $(METAL)/route/blocked_spares.txt ] || exit 1; \
+	done; exit 1
 
 # Time both modes at every corner, each in a session of its own, and mend hold misses with spare delay cells
 # A round extracts its database, times it, and ends when no corner has a hold miss. Each later round puts a spare

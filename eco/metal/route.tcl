@@ -461,6 +461,27 @@ puts $channel "Held nets routed again for violations with the changed nets: [lle
 puts $channel "Changed nets whose old wiring reached above $top_layer: [llength $upper] [join $upper " "]"
 close $channel
 
+# List the spares on the changed nets that the router's violations name
+# The make rule maps the change again without them, since a held wire that cannot move blocks their pins.
+set blocked {}
+foreach name [violating_neighbours $drc_report {}] {
+  if {[lsearch -exact $changed $name] < 0} {
+    continue
+  }
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [[$iterm getInst] getName]
+    if {[string match "spare_*" $inst] && [lsearch -exact $blocked $inst] < 0} {
+      lappend blocked $inst
+    }
+  }
+}
+set channel [open $work_dir/blocked_spares.txt w]
+puts -nonewline $channel [join $blocked "\n"]
+close $channel
+if {[llength $blocked] > 0} {
+  puts "route: spares on the violating nets, for the mapping to leave: $blocked"
+}
+
 # Report the result
 set failures {}
 if {$splice_failed} {
