@@ -1,4 +1,4 @@
-# Hold repair with spare delay cells
+# Hold and slew repair with spare cells
 
 import argparse
 import os
@@ -17,6 +17,8 @@ parser.add_argument("--nets", required=True)
 parser.add_argument("--changes")
 parser.add_argument("--reach", type=float, default=150.0)
 parser.add_argument("--master", default="sky130_fd_sc_hd__dlygate4sd3_1")
+parser.add_argument("--near", choices=("pin", "driver"), default="pin",
+                    help="take the spare nearest the pin (hold) or the driver of its net (slew)")
 arguments = parser.parse_args()
 
 
@@ -64,6 +66,10 @@ for endpoint in endpoints:
     if old is None:
         fail(f"{endpoint} is not connected")
     point = pin_point(iterm)
+    if arguments.near == "driver":
+        drivers = [term for term in old.getITerms() if term.isOutputSignal()]
+        if drivers:
+            point = pin_point(drivers[0])
     options = [delay for delay in delays if delay.getName() not in taken]
     if not options:
         fail(f"{endpoint}: no free {arguments.master} is left")
@@ -105,4 +111,4 @@ if arguments.changes:
         for row in [headings] + rows:
             channel.write("  ".join(item.ljust(width) for item, width in zip(row, widths)).rstrip() + "\n")
 log(f"wrote {arguments.output} and {len(changed)} nets to {arguments.nets}")
-log(f"PASS {len(endpoints)} endpoints on spare delay cells")
+log(f"PASS {len(endpoints)} endpoints on spare {arguments.master}")

@@ -86,12 +86,15 @@ $(METAL)/eco_route.odb: $(METAL)/stamps/route
 	  [ -s $(METAL)/route/blocked_spares.txt ] || exit 1; \
 	done; exit 1
 
-# Time both modes at every corner, each in a session of its own, and mend hold misses with spare delay cells
-# A round extracts its database, times it, and ends when no corner has a hold miss. Each later round puts a spare
-# delay cell in front of every missing pin and routes the changed nets as the routing stage does.
+# Time both modes at every corner, each in a session of its own, and mend misses with spare cells
+# A round extracts its database, times it, and ends when no corner has a miss. A later round puts a spare buffer
+# beside the driver in front of the farthest load of each net over its slew or capacitance limit, or, with none
+# left, a spare delay cell in front of every pin that misses hold, and routes the changed nets as the routing
+# stage does.
 METAL_ROUNDS := 1 2 3
 $(METAL)/eco.odb: $(METAL)/stamps/timing
 	@mkdir -p $(METAL)/eco
+	@rm -f $(METAL)/eco/miss_*.txt
 	@cp $(METAL)/eco_route.odb $(METAL)/eco_timing.odb
 	@cp $(METAL)/route/changed_nets.txt $(METAL)/eco/nets.txt
 	@for round in $(METAL_ROUNDS); do \
@@ -105,18 +108,27 @@ $(METAL)/eco.odb: $(METAL)/stamps/timing
 	      grep "^eco_timing:.*hold misses" $(METAL_LOGS)/eco_timing_$${round}_$${mode}_$$corner.log; \
 	    done; \
 	  done; \
-	  cat $(METAL)/eco/hold_*.txt | sort -u > $(METAL)/eco/hold_misses.txt; \
-	  if [ ! -s $(METAL)/eco/hold_misses.txt ]; then mv $(METAL)/eco_timing.odb $@; exit 0; fi; \
-	  echo "eco: round $$round, $$(wc -l < $(METAL)/eco/hold_misses.txt) hold misses to mend"; \
-	  $(METAL_RUN) $(OPENROAD) -python eco/metal/hold_spares.py --database $(METAL)/eco_timing.odb \
-	    --misses $(METAL)/eco/hold_misses.txt --output $(METAL)/eco_hold.odb --nets $(METAL)/eco/hold_nets.txt \
-	    --changes $(METAL)/eco/hold_changes_$$round.txt --reach 150 2>&1 | tee $(METAL_LOGS)/eco_hold_$$round.log || exit 1; \
+	  cat $(METAL)/eco/miss_hold_*.txt | sort -u > $(METAL)/eco/hold_misses.txt; \
+	  cat $(METAL)/eco/miss_electrical_*.txt | sort -u > $(METAL)/eco/electrical_misses.txt; \
+	  if [ -s $(METAL)/eco/electrical_misses.txt ]; then \
+	    echo "eco: round $$round, $$(wc -l < $(METAL)/eco/electrical_misses.txt) slew or capacitance misses to mend"; \
+	    repair="--misses $(METAL)/eco/electrical_misses.txt --master sky130_fd_sc_hd__buf_4 --near driver"; \
+	  elif [ -s $(METAL)/eco/hold_misses.txt ]; then \
+	    echo "eco: round $$round, $$(wc -l < $(METAL)/eco/hold_misses.txt) hold misses to mend"; \
+	    repair="--misses $(METAL)/eco/hold_misses.txt"; \
+	  else \
+	    mv $(METAL)/eco_timing.odb $@; exit 0; \
+	  fi; \
+	  $(METAL_RUN) $(OPENROAD) -python eco/metal/hold_spares.py --database $(METAL)/eco_timing.odb $$repair \
+	    --output $(METAL)/eco_hold.odb --nets $(METAL)/eco/hold_nets.txt \
+	    --changes $(METAL)/eco/repair_changes_$$round.txt --reach 150 2>&1 | tee $(METAL_LOGS)/eco_repair_$$round.log || exit 1; \
 	  $(METAL_RUN) METAL_INPUT=$(METAL)/eco_hold.odb METAL_NETS=$(METAL)/eco/hold_nets.txt METAL_OUTPUT=$(METAL)/eco_timing.odb \
-	    METAL_WORK=$(METAL)/route_hold THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl > $(METAL_LOGS)/eco_route_hold_$$round.log \
-	    2>&1 || { tail -3 $(METAL_LOGS)/eco_route_hold_$$round.log; exit 1; }; \
+	    METAL_WORK=$(METAL)/route_hold THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl > $(METAL_LOGS)/eco_route_repair_$$round.log \
+	    2>&1 || { grep "^route: FAIL" $(METAL_LOGS)/eco_route_repair_$$round.log; exit 1; }; \
 	  cat $(METAL)/route_hold/changed_nets.txt >> $(METAL)/eco/nets.txt; \
+	  rm -f $(METAL)/eco/miss_*.txt; \
 	done; \
-	echo "eco: FAIL hold misses left after $(words $(METAL_ROUNDS)) rounds"; exit 1
+	echo "eco: FAIL misses left after $(words $(METAL_ROUNDS)) rounds"; exit 1
 
 # Final database and netlists without new fill
 # The fill of release 2.1 covers every free site, so the finishing script's fill step places nothing.

@@ -40,7 +40,7 @@ report_file $report_dir/eco_timing_${mode}_$corner.txt {
 set scene [sta::find_scene $corner]
 set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
 set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-set misses [open $build_dir/eco/hold_${mode}_$corner.txt w]
+set misses [open $build_dir/eco/miss_hold_${mode}_$corner.txt w]
 set count 0
 if {$hold < 0} {
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -50,7 +50,52 @@ if {$hold < 0} {
   }
 }
 close $misses
-puts [format "eco_timing: %s %s setup %.3f ns, hold %.3f ns, %d hold misses" $mode $corner $setup $hold $count]
+
+# List the slew and capacitance misses on the rewired nets, each by the load farthest from its net's driver
+# The ECO puts a spare buffer beside the driver in front of that load, which then takes the long wire.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set text [sta::redirect_string_end]
+set block [ord::get_db_block]
+set electrical {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [lsearch -exact $nets [[$iterm getNet] getName]] < 0} {
+    continue
+  }
+  set driver_x 0
+  set driver_y 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [$other getAvgXY] found driver_x driver_y
+    }
+  }
+  set farthest ""
+  set reach -1
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lassign [$other getAvgXY] found x y
+      set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$gap > $reach} {
+        set reach $gap
+        set farthest "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+  }
+  if {$farthest ne "" && [lsearch -exact $electrical $farthest] < 0} {
+    lappend electrical $farthest
+  }
+}
+set channel [open $build_dir/eco/miss_electrical_${mode}_$corner.txt w]
+foreach pin $electrical {
+  puts $channel "$pin 0"
+}
+close $channel
+puts [format "eco_timing: %s %s setup %.3f ns, hold %.3f ns, %d hold misses, %d slew or capacitance misses" $mode \
+  $corner $setup $hold $count [llength $electrical]]
 if {$setup < 0} {
   puts "eco_timing: FAIL setup miss in $mode mode at $corner"
   exit 1
