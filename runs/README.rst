@@ -270,3 +270,30 @@ record of each run that decided something sits beside this table.
      - not run
      - not reached
      - r25-spare-flop-overlap.rst
+   * - r24
+     - releases 1.0, 1.1 and 2.0 rebuilt from a clean clone (commit 1e1e147, then 92d99f7), equal to their digests
+     - +0.379, +0.100, +0.871
+     - 0.00
+     - +0.049, +0.048, +0.059
+     - 0
+     - 0
+     - as runs r12, r17 and r22
+     - r24-rebuild-1v0-1v1-2v0.rst
+   * - r26
+     - release 2.1, one make spare-signoff from a clean clone (commit cc93b6e)
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 292,300
+     - r26-releases-2v1-2v2.rst
+   * - r26
+     - release 2.2 on r26's release 2.1, route failed on a blocked spare, then sign-off failed on slew (commit b689053)
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 1 (router), then 0
+     - 292,300
+     - r26-releases-2v1-2v2.rst

@@ -44,3 +44,33 @@ sdadc_dbe_compact,setup_slack_ns,0.871242
 sdadc_dbe_compact,synth_cells,40546
 sdadc_dbe_compact,timed_endpoints,12745
 sdadc_dbe_compact,wire_length_um,1.38562e+06
+sdadc_dbe_compact-2v1,bench_cycles_per_sample,16
+sdadc_dbe_compact-2v1,bench_latency_cycles,284
+sdadc_dbe_compact-2v1,cell_area_um2,292300
+sdadc_dbe_compact-2v1,core_area_um2,2.52667e+06
+sdadc_dbe_compact-2v1,die_area_um2,2.59638e+06
+sdadc_dbe_compact-2v1,excepted_endpoints,688
+sdadc_dbe_compact-2v1,exceptions,18
+sdadc_dbe_compact-2v1,hold_slack_ns,0.063625
+sdadc_dbe_compact-2v1,max_delays_ns,12
+sdadc_dbe_compact-2v1,period_ns,12.698
+sdadc_dbe_compact-2v1,power_mw,99.6926
+sdadc_dbe_compact-2v1,setup_slack_ns,0.764876
+sdadc_dbe_compact-2v1,synth_cells,40546
+sdadc_dbe_compact-2v1,timed_endpoints,12798
+sdadc_dbe_compact-2v1,wire_length_um,1.40125e+06
+sdadc_dbe_compact-2v2,bench_cycles_per_sample,16
+sdadc_dbe_compact-2v2,bench_latency_cycles,284
+sdadc_dbe_compact-2v2,cell_area_um2,292300
+sdadc_dbe_compact-2v2,core_area_um2,2.52667e+06
+sdadc_dbe_compact-2v2,die_area_um2,2.59638e+06
+sdadc_dbe_compact-2v2,excepted_endpoints,688
+sdadc_dbe_compact-2v2,exceptions,18
+sdadc_dbe_compact-2v2,hold_slack_ns,0.063625
+sdadc_dbe_compact-2v2,max_delays_ns,12
+sdadc_dbe_compact-2v2,period_ns,12.698
+sdadc_dbe_compact-2v2,power_mw,99.6934
+sdadc_dbe_compact-2v2,setup_slack_ns,0.764876
+sdadc_dbe_compact-2v2,synth_cells,40586
+sdadc_dbe_compact-2v2,timed_endpoints,12798
+sdadc_dbe_compact-2v2,wire_length_um,1.40257e+06

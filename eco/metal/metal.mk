@@ -63,7 +63,9 @@ METAL_MAP := $(METAL_RUN) $(OPENROAD) -python eco/metal/map_spares.py --start $(
   --nets $(METAL)/eco_nets.txt --reach 150
 $(METAL)/eco_map.odb: $(METAL)/stamps/map
 	@mkdir -p $(METAL_LOGS)
+	@mkdir -p $(METAL)/reports
 	cp $(SPARE_BUILD)/scan_chains.txt $(METAL)/scan_chains.txt
+	cp $(SPARE_BUILD)/reports/floorplan_outline.txt $(METAL)/reports/floorplan_outline.txt
 	$(METAL_MAP) 2>&1 | tee $(METAL_LOGS)/eco_map.log
 
 # Route the changed nets on met1 to met3 with every other net held, and splice them in
