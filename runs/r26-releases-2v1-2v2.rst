@@ -164,6 +164,23 @@ place, passed every item. Every other own script passed on the first run, and so
 ``make digest-record RUN=r26 RELEASES="2.1 2.2"`` recorded the digests of both builds, and ``make digest-check``
 then passed on all five releases with run r24's builds of releases 1.0, 1.1 and 2.0.
 
+Release runs
+============
+
+``signoff run --release`` from the project checkout, with the configurations and records of commit a0fe87c, on
+run r24's builds of releases 1.0, 1.1 and 2.0 and this run's builds of releases 2.1 and 2.2:
+
+::
+
+   SIGNOFF PASS sdadc_dbe: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sdadc_dbe-1v1: 33 passed; not applicable: levels
+   SIGNOFF PASS sdadc_dbe_compact: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sdadc_dbe_compact-2v1: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sdadc_dbe_compact-2v2: 32 passed; not applicable: rebuilt, levels
+
+The first release run of release 1.0 failed its faults, because the disk filled while it copied the project; it
+passed once old run folders were removed.
+
 What was not done
 =================
 

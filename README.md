@@ -20,13 +20,19 @@ Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they 
 |---|---|
 | ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
 
+| release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, the six spares that it uses in red and its 21 rerouted nets in yellow (run r26) |
+|---|---|
+| ![Release 2.1 spare field](runs/r26-release-2v1-spares.png) | ![Release 2.2 metal-only ECO](runs/r26-release-2v2-eco.png) |
+
 ## Releases
 
 | release | what it is | commit of its figures | run |
 |---|---|---|---|
-| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18 and r19 | r12, r15, r17, r18, r19 |
-| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18 and r19 | r17, r18, r19 |
-| 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22) | r20, r22 |
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18, r19 and r24 | r12, r15, r17, r18, r19, r24 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24 | r17, r18, r19, r24 |
+| 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
+| 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26) | r23, r25, r26 |
+| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, made by rewiring spares on met1 to met3 of release 2.1's final database | 06cfa0e (r26, on release 2.1 of cc93b6e) | r23, r26 |
 
 ### Release 1.0
 
@@ -90,6 +96,41 @@ and builds in `build/sdadc_dbe_compact`. The settings turn on what release 2.0 d
 `signoff/sdadc_dbe_compact.toml` signs release 2.0 off with `signoff/sdadc_dbe_compact.limits.toml`, the locked copy
 of release 1.0's limits with the die goal of at most 2,600,000 um². Releases 1.0 and 1.1 keep their settings,
 stages and windows.
+
+### Release 2.1
+
+Release 2.0 has no spare cells, so once its base layers are made, any change of function needs a new mask set.
+Release 2.1 is release 2.0 with a field of spare cells and nothing else changed. It builds release 1.1's function
+from RTL in release 2.0's outline, pins and flow, with its own settings, `flow/spare/settings.tcl`, in
+`build/sdadc_dbe_2v1`. `flow/spare/spares.py` adds the spares after global placement, as the last global placement
+hook: 44 clusters of 18 cells, each with a scan flop, two each of nand2, nor2 and inverter, one each of and2, or2,
+xnor2, mux2, a21oi, o21ai, buf_4 and dlygate4sd3, two antenna diodes and a tie cell for every spare input. The
+clusters stand on a staggered 240 um grid, with more wherever logic lies beyond 135 um, channels and edge strips
+included, and two for pclk beside the APB logic. Spare gates, ties and tie nets are dont_touch and held in place;
+the spare flops are free, hang on ungated leaves of their domain's tree and sit in its chains with their data input
+tied (design review M1, M5). `flow/spare/field_report.py` checks the field on the final database.
+`signoff/sdadc_dbe_compact-2v1.toml` signs release 2.1 off with release 2.0's locked limits.
+
+### Release 2.2
+
+Release 2.2 changes the function of release 2.1 by rewiring spares only. `mod_tone` is 0 while `mod_reset` is high
+and in the cycle after it falls, the tone generator restarts at phase 0 in every cycle of a modulator reset, as
+after a change of TONE, and ID reads 0x44424502 (specification, Function of release 2.2; design review M3, M4).
+The RTL, model and bench patches are `eco/metal/*.patch`, applied on top of release 1.1's in a copy of their own
+by `make metal-source`. The ECO starts from release 2.1's final database in `build/sdadc_dbe_2v2`:
+
+| stage | script | what it does |
+|---|---|---|
+| synthesis | `flow/synth.tcl` | resynthesizes the patched copy with release 2.1's settings |
+| map | `eco/metal/map_spares.py` | finds the changed sinks by release 1.1's netlist difference, rectifies each with spare gates on existing nets, each proved by z3, maps them onto the nearest free spares within 150 um, and ties off any gate left without a load |
+| route | `eco/metal/route.tcl`, `eco/metal/splice.py` | routes the changed nets on met1 to met3 in a scratch session from the DEF with every other net held as special wiring, and splices the wiring into the database (design review M2) |
+| timing | `eco/metal/timing.tcl`, `eco/metal/hold_spares.py` | times both modes at ss, tt and ff, one session each, puts a spare buffer beside the driver of a rewired net over its slew or capacitance limit and a spare delay cell in front of any hold miss, and routes again |
+| final | `flow/finish.tcl` | final database and netlists; the fill of release 2.1 leaves no site to fill |
+| compare | `eco/metal/compare_layers.py` | via3, met4, via4 and met5 against release 2.1 |
+
+`signoff/sdadc_dbe_compact-2v2.toml` signs release 2.2 off with a [frozen] table that keeps release 2.1's base
+layers, pins, pin order, outline and clock tree, and via3, met4, via4 and met5, with 0 cells added, moved, removed or
+resized as goals.
 
 ## Targets and measured results
 
@@ -180,18 +221,102 @@ commit 42e6d12. SRAM timing rests on the same typical-only views as release 1.0.
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt | reported | 99.4 mW, of which 65.6 mW in the SRAMs | signoff power |
 
+### Release 2.1
+
+Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), one `make spare-signoff metal-eco-signoff` from a
+clean clone of commit cc93b6e. Every target of release 2.0 holds, and so do the spare field's own targets.
+
+| target | limit | measured (run r26) | source |
+|---|---|---|---|
+| sign-off of release 2.1, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_compact-2v1.toml` |
+| die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline | signoff goals |
+| setup at ss with 5% OCV | slack at least 0 | +0.765 ns | signoff slack |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (func and shift, ff) | signoff slack |
+| clk_core insertion delay at ss | at most 3.5 ns | 2.790 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.463 ns at ss, 0.199 ns at ff | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.056 ns (ss), 0.067 ns (ff) | `flow/clock_report.tcl` |
+| hold buffers | under 8% of cell area | 0.68% (203 cells) | `flow/hold_report.py` |
+| timing models against flat timing | within 30 ps | within 22 ps, ss, tt and ff | `flow/model_check.py` |
+| static IR drop | 2% per rail | 0.06% | signoff ir |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| spare area | 1.5% to 2.5% of standard-cell area | 1.71% (5,185 um² in 44 clusters of 18 cells) | `flow/spare/field_report.py` |
+| spare reach | at most 150 um from any logic cell to a free cluster | 136.3 um | `flow/spare/field_report.py` |
+| spare inputs | none floating | every input on its cluster's tie net | `flow/spare/field_report.py` |
+| spare flops | clocked on an ungated leaf, data tied, in a chain | 42 on clk_core, 2 on pclk, all tied and chained | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| scan chains | within one flop | 376 to 377 flops, 3,009 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| latency and interval | at most 320 cycles, fixed; 16 | 284 and 16 after every reset | testbench workload run |
+| cells | reported | 40,546 at synthesis, 46,272 placed, 292,300 um² | signoff size, placement |
+| power, workload at tt | reported | 99.7 mW | signoff power |
+
+### Release 2.2
+
+Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), release 2.2's stages at commit 06cfa0e on
+release 2.1's final database of the same run. Every target of release 2.0 holds, and so do the ECO's own.
+
+| target | limit | measured (run r26) | source |
+|---|---|---|---|
+| sign-off of release 2.2, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_compact-2v2.toml` |
+| cells added, moved, removed, resized | 0 each | 0, 0, 0, 0 | signoff frozen and goals |
+| base layers, pins, pin order, outline, clock tree | as release 2.1's | unchanged | signoff frozen |
+| via3, met4, via4 and met5 | as release 2.1's | unchanged: 38,239, 16,418, 2,183 and 2,369 shapes | signoff frozen, `eco/metal/compare_layers.py` |
+| equivalence with the resynthesized patch | proved | proved | signoff equiv |
+| setup at ss with 5% OCV | slack at least 0 | +0.765 ns | signoff slack |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (ff) | signoff slack |
+| rewired paths, setup at ss | slack at least 0 | `mod_tone_input` +5.248 ns, `tone_restart` +6.446 ns, `id_read` +12.170 ns | `flow/path_report.tcl` |
+| clock tree | as release 2.1's | insertion 2.790 ns, skew 0.463 ns at ss, 0.199 ns at ff | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.056 ns (ss), 0.067 ns (ff) | `flow/clock_report.tcl` |
+| slew, capacitance, fanout | Liberty and 1 ns | no miss, after one spare buffer | signoff electrical |
+| spares used, nets rerouted | reported | 6 of 748 (5 for the change, 1 buffer), 21 nets on met1 to met3 | `flow/spare/field_report.py`, signoff frozen |
+| spare reach after the ECO | at most 150 um | 136.3 um | `flow/spare/field_report.py` |
+| hold buffers | under 8% of cell area | 0.68% (203 cells, release 2.1's) | `flow/hold_report.py` |
+| timing models against flat timing | within 30 ps | within 22 ps, ss, tt and ff | `flow/model_check.py` |
+| latency and interval | 284 and 16 after every reset | 284 and 16 | testbench workload run |
+| ID | 0x44424502 | 0x44424502 | bench runs `registers`, `tone_gate` |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| static IR drop; power at tt | 2%; reported | 0.06%; 99.7 mW | signoff ir, power |
+
 ## What is closed and what is open
 
-All three releases are **signed off**. Run r22 built release 2.0 with one `make compact-signoff` from a clean clone
-of commit 42e6d12 (status 0, 1 h 07 min, `runs/r22-release-2v0.rst`), and every own script of release 1.0 passes
-on its build. Run r19 rebuilt releases 1.0 and 1.1 with one `make signoff` from a clean clone of commit f7ff160
-(status 0, 2 h 10 min), equal to run r18's digests in every database. `make digest-check` passes on all three
-builds. `signoff run --release` gives SIGNOFF PASS on each configuration from this checkout, lock, faults and
-record included (commit d5b3bdc on runs r19's and r22's builds): 31 checks for release 1.0, 33 for release 1.1
-and 31 for release 2.0. Nothing is open, so the repository has no `signoff/pending`.
+All five releases are **signed off**. Run r26 built releases 2.1 and 2.2 from a clean clone of commit cc93b6e with
+`make spare-signoff metal-eco-signoff` (`runs/r26-releases-2v1-2v2.rst`). Release 2.1 passed in one go. Release
+2.2's route stage failed on a spare that a held clock wire blocked, and after the fix of commit b689053 its sign-off
+failed on 1.036 ns of slew at the remapped spare. After commit 06cfa0e the same clone's `make metal-eco-signoff`
+ran release 2.2's stages again from its timing stage to SIGNOFF PASS, with release 2.1 as built. Every own script
+of release 2.0 and the field report pass on both builds. Run r24 rebuilt releases 1.0, 1.1 and 2.0 from a clean
+clone (`runs/r24-rebuild-1v0-1v1-2v0.rst`), equal to their committed digests in every database, and `make
+digest-check` passes on all five builds. `signoff run --release` gives SIGNOFF PASS on each configuration from
+this checkout, lock, faults and record included, with the configurations and records of commit a0fe87c on runs r24's and r26's builds: 31 checks
+for release 1.0, 33 for 1.1, 31 for 2.0, 31 for 2.1 and 32 for 2.2. No sign-off item is open, so the repository has no
+`signoff/pending`.
+
+Open: release 2.2 has not yet passed in one uninterrupted `make spare-signoff metal-eco-signoff` from a clean
+checkout of this commit. Run r26 needed the two fixes above between its commands, and a third for its floorplan
+check, which lacked release 2.1's floorplan outline in release 2.2's build folder and passed once the map stage
+copied it.
 
 The figures of release 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
-ad90d2f, and those of release 2.0 from run r22 at commit 42e6d12.
+ad90d2f, those of release 2.0 from run r22 at commit 42e6d12, and those of releases 2.1 and 2.2 from run r26,
+release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e.
+
+Closed with releases 2.1 and 2.2:
+
+- Release 2.1's field of 44 clusters (1.71% of cell area, reach 136.3 um) is laid after global placement and kept
+  through the tree, repair and routing. A trial at placement ran equiv, structure, crossings, size, gatesim and rtl
+  with the spares in place, and none needed an entry (run r23). Spare flops stay free of dont_touch and of the
+  placement hold, so the stitch, the tree and repair can reconnect and resize them (design review M1, run r25).
+- `flow/spare/field_report.py` reports clusters, free and used spares, area, reach, ties and every spare flop's
+  clock and chain, and fails on a removed cluster or a floating spare input (faults in sign-off).
+- Release 2.2's function is specified, modelled and tested: the tone gate at every `mod_reset` edge, the restart
+  at phase 0, a capture armed in the freeze with hold-offs 0 and 7 and its replay, the ID, and latency 284 with
+  interval 16 after every reset. The new tests fail on release 2.0's RTL and pass on the patched RTL (M3, M4).
+- The metal-only ECO takes five spares for the change and one spare buffer for slew, routes 21 nets on met1 to
+  met3 and keeps via3 to met5, every cell, fill cell and tap of release 2.1; sign-off's [frozen] check and the project's own layer comparison agree (M2). The
+  mapping fails on a field with no free spare within reach, and the comparison on a changed met4 wire (faults in
+  sign-off).
+- The generated tables of the integration notes (pins, clock arrivals, models, straps, power, scan chains) are
+  written for releases 2.0, 2.1 and 2.2 from their own builds.
+- A relative include made the patched tree of release 1.1 lose release 2.2's rules and stop before its hand-off
+  views (run r24); the include now names the checkout's folder.
 
 Closed with release 2.0:
 
@@ -249,9 +374,25 @@ Known weaknesses:
   move them, and the floorplan check holds each of the 64 to its band.
 - The digests hold for this host's CPU and thread count. A rebuild on another host is expected to differ below a
   picosecond before the post-route stage (run r13) and is then reported with both builds' figures.
-- The generated tables of the integration notes (pins, clock arrivals, models, straps, power, scan chains) describe
-  release 1.0. Release 2.0's pin map is written out in the interface, and its other figures are in its own build's
-  reports.
+- Release 2.1's reach is measured from the logic cells. The antenna diodes, clock leaves and wire buffers that the
+  flow adds at the macro edges lie up to 358 um from a cluster (run r26), so a change that had to start at one of
+  them would tap its net at the logic instead.
+- The ECO router has no branch-only route: a changed net is routed again whole, so the mapping avoids nets with
+  met4 wiring, and a held net with met4 wiring that blocks a spare's pin makes the route rule map again without
+  that spare (run r26). A held net below met4 that blocks a pin is routed again on met1 to met3 (runs r23, r26), so
+  release 2.2 changes two nets more than its patch.
+- Release 2.2 needed no hold fix, so `eco/metal/hold_spares.py` put in a delay cell only on hand-written lists
+  (its spare buffer for slew ran in run r26), and the antenna repair by spare diodes ran only on a copy with forced
+  misses. Neither the cone copy of the mapping nor its use of a
+  spare flop for a new register ran on the real patch. A spare flop used as a new register would keep its spare
+  name, which the equivalence check would need to be told.
+- The mapping proves each rectification by z3 on the sinks that it reaches, and finds the changed sinks by random
+  simulation with z3's counterexamples. The sign-off equivalence check proves the whole netlist.
+- Release 2.1's clock balance at global routing added 14 cells and did not settle in its three rounds in run r26
+  (17 cells, settled in round 3, in run r23); the routed tree met its targets with 0.137 ns to spare on skew.
+- The bench allows twelve runs, so release 2.2's patch merges `data_random` with `data_steps` and `lms` with
+  `rephase` in one run each. `mod_tone` in the first cycle after `scan_mode` falls is checked only for the tone's
+  phase.
 - Release 2.0's worst setup path runs from `u_decim_ctrl.frame_cycle[1]` to MAC3's accumulators across the centre
   band (+0.871 ns at ss in run r22).
 
@@ -293,8 +434,9 @@ Known weaknesses:
 ## Hand-off views
 
 `make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, `make monitor-eco` builds the same
-views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`, and `make compact` builds
-them for release 2.0 under `build/sdadc_dbe_compact/`. `doc/integration.rst`
+views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`, `make compact` builds
+them for release 2.0 under `build/sdadc_dbe_compact/`, `make spare` for release 2.1 under `build/sdadc_dbe_2v1/`
+and `make metal-eco` for release 2.2 under `build/sdadc_dbe_2v2/`. `doc/integration.rst`
 lists each with its path and what the chip's integrators need to know: pin positions, keep-outs, the clock
 reference of the port budgets with the pin-to-register insertion per corner, power, resets and scan. Take every
 view of one release together, since the timing models, SPEF, netlists and chain list follow the database.
@@ -319,8 +461,10 @@ view of one release together, since the timing models, SPEF, netlists and chain 
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, scan and checks, and the digest check |
 | `flow/compact/` | release 2.0: its settings, its floorplan check and the placement of the port-1 read registers |
-| `signoff/` | sign-off configurations of the three releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
+| `flow/spare/` | release 2.1: its settings, the spare field, its check after legalization and the field report |
+| `signoff/` | sign-off configurations of the five releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
 | `eco/` | release 1.1: RTL, model and testbench patches, ECO stage scripts and the generated frozen table |
+| `eco/metal/` | release 2.2: RTL, model and testbench patches on top of release 1.1's, its settings, and the scripts of the metal-only ECO |
 | `doc/` | specification, interface, review table, integration notes and skew schedule |
 | `runs/` | table of runs, run records, layout pictures, release digests (`digests.tsv`, generated by `flow/digests.py`) |
 
@@ -334,7 +478,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for both releases (release 1.1 on its patched copy, with its model tests), the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 10 min |
+| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 11 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
@@ -342,6 +486,11 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min |
 | `make compact` | release 2.0: the patched copy, then synthesis through the hand-off views under `flow/compact/settings.tcl` in `build/sdadc_dbe_compact`; `make compact-STAGE` runs one stage or view, for example `make compact-place` | about 50 min |
 | `make compact-signoff` | `make compact` from a clean checkout, then `signoff run signoff/sdadc_dbe_compact.toml` and every own script of release 1.0 on release 2.0's build, with release 2.0's floorplan check; fails on any miss | about 1 h 10 min |
+| `make spare` | release 2.1: the patched copy of release 1.1, then synthesis through the hand-off views under `flow/spare/settings.tcl` in `build/sdadc_dbe_2v1`, with the spare field laid after global placement; `make spare-STAGE` runs one stage or view | about 45 min |
+| `make spare-signoff` | `make spare`, then `signoff run signoff/sdadc_dbe_compact-2v1.toml`, every own script of release 2.0 and the field report on release 2.1's build; fails on any miss | about 1 h 05 min |
+| `make metal-eco` | release 2.2: `make spare`, the patched copy (`make metal-source`), its synthesis, the map, route and timing stages on release 2.1's final database, the final database, hand-off views, layer comparison and the picture of the used spares in `build/sdadc_dbe_2v2` | about 35 min after `make spare` |
+| `make metal-eco-signoff` | `make metal-eco`, then `signoff run signoff/sdadc_dbe_compact-2v2.toml`, every own script of release 2.0 and the field report on release 2.2's build; fails on any miss | about 1 h after `make spare` |
+| `make spare-signoff metal-eco-signoff` | both releases and their sign-off from a clean checkout, in one command | about 2 h 10 min |
 | `make digest-check` | each release's databases and netlists against `runs/digests.tsv`; `make digest-record RUN=rNN RELEASES="2.0"` renews rows, and `make digest-fault` shows the check failing on a moved cell | under 1 min |
 | `make formal` | proof that the FIR word-index mutant changes no FIR output, and the unchanged copy seen to fail | about 1 min |
 
