@@ -43,8 +43,9 @@ METAL_CORNERS := ss tt ff
 
 $(METAL)/stamps/map: $(SPARE_BUILD)/final.odb $(METAL)/synth.v eco/metal/map_spares.py $(METAL_SETTINGS) FORCE
 	$(stamp)
-$(METAL)/stamps/route: $(METAL)/eco_map.odb eco/metal/route.tcl eco/metal/splice.py eco/metal/map_spares.py \
-  $(METAL_SETTINGS) FORCE
+METAL_ROUTE_INPUTS := $(METAL)/eco_map.odb eco/metal/route.tcl eco/metal/splice.py eco/metal/map_spares.py \
+  $(METAL_SETTINGS)
+$(METAL)/stamps/route: $(METAL_ROUTE_INPUTS) FORCE
 	$(stamp)
 $(METAL)/stamps/timing: $(METAL)/eco_route.odb eco/metal/timing.tcl eco/metal/hold_spares.py eco/metal/route.tcl \
   eco/metal/splice.py flow/eco_extract.tcl flow/extract.tcl flow/libraries.tcl constraints/func.sdc constraints/shift.sdc \
@@ -70,7 +71,8 @@ $(METAL)/eco_map.odb: $(METAL)/stamps/map
 
 # Route the changed nets on met1 to met3 with every other net held, and splice them in
 # Where a held wire that cannot move leaves the router a violation at a spare, the change is mapped again without
-# that spare and routed again, up to three times.
+# that spare and routed again, up to three times. A pass writes the stage's stamp again, because a new mapping
+# changes eco_map.odb, and the next make would otherwise route the same database once more.
 $(METAL)/eco_route.odb: $(METAL)/stamps/route
 	@rm -f $(METAL)/avoid_spares.txt
 	@for attempt in 1 2 3 4; do \
@@ -83,7 +85,8 @@ $(METAL)/eco_route.odb: $(METAL)/stamps/route
 	  fi; \
 	  $(METAL_RUN) METAL_INPUT=$(METAL)/eco_map.odb METAL_NETS=$(METAL)/eco_nets.txt METAL_OUTPUT=$@ \
 	    METAL_WORK=$(METAL)/route THREADS=$(THREADS) $(OPENROAD) eco/metal/route.tcl > $(METAL_LOGS)/eco_route_$$attempt.log 2>&1 \
-	    && { grep "^route: PASS" $(METAL_LOGS)/eco_route_$$attempt.log; exit 0; }; \
+	    && { grep "^route: PASS" $(METAL_LOGS)/eco_route_$$attempt.log; sha1sum $(METAL_ROUTE_INPUTS) > $(METAL)/stamps/route; \
+	         touch $@; exit 0; }; \
 	  grep "^route: FAIL" $(METAL_LOGS)/eco_route_$$attempt.log; \
 	  [ -s $(METAL)/route/blocked_spares.txt ] || exit 1; \
 	done; exit 1
