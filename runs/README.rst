@@ -297,3 +297,30 @@ record of each run that decided something sits beside this table.
      - 1 (router), then 0
      - 292,300
      - r26-releases-2v1-2v2.rst
+   * - r27
+     - releases 2.1 and 2.2, one make from a clean clone (commit fd3f2e1), stopped by the session's end in release 2.2's hand-off views
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 292,300
+     - r28-one-command-2v1-2v2.rst
+   * - r28
+     - releases 2.1 and 2.2, one make spare-signoff metal-eco-signoff from a clean clone (commit 2bfd2ea), both signed off, equal to run r26's digests
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 292,300
+     - r28-one-command-2v1-2v2.rst
+   * - r29
+     - releases 2.1 and 2.2, one make spare-signoff metal-eco-signoff from a clean clone (commit 1aa0c88), route stage once, equal to run r26's digests
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 292,300
+     - r29-one-command-final.rst

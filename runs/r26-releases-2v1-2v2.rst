@@ -185,4 +185,5 @@ What was not done
 =================
 
 Release 2.2 did not pass in one uninterrupted command: the blocked spare, the slew and the missing outline file
-each needed a fix between commands in this clone. No clean run of the final commit followed.
+each needed a fix between commands in this clone. Runs r28 and r29 then ran the command in one go from clean
+clones, with equal databases.

@@ -31,8 +31,8 @@ Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they 
 | 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18, r19 and r24 | r12, r15, r17, r18, r19, r24 |
 | 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24 | r17, r18, r19, r24 |
 | 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
-| 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26) | r23, r25, r26 |
-| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, made by rewiring spares on met1 to met3 of release 2.1's final database | 06cfa0e (r26, on release 2.1 of cc93b6e) | r23, r26 |
+| 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28 and r29 | r23, r25, r26, r28, r29 |
+| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, made by rewiring spares on met1 to met3 of release 2.1's final database | 06cfa0e (r26, on release 2.1 of cc93b6e), rebuilt equal in r28 and r29 | r23, r26, r28, r29 |
 
 ### Release 1.0
 
@@ -224,7 +224,9 @@ commit 42e6d12. SRAM timing rests on the same typical-only views as release 1.0.
 ### Release 2.1
 
 Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), one `make spare-signoff metal-eco-signoff` from a
-clean clone of commit cc93b6e. Every target of release 2.0 holds, and so do the spare field's own targets.
+clean clone of commit cc93b6e. Runs r28 and r29 built it again in one uninterrupted make from clean clones of
+commits 2bfd2ea and 1aa0c88, and every database equals run r26's. Every target of release 2.0 holds, and so do the
+spare field's own targets.
 
 | target | limit | measured (run r26) | source |
 |---|---|---|---|
@@ -251,7 +253,8 @@ clean clone of commit cc93b6e. Every target of release 2.0 holds, and so do the 
 ### Release 2.2
 
 Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), release 2.2's stages at commit 06cfa0e on
-release 2.1's final database of the same run. Every target of release 2.0 holds, and so do the ECO's own.
+release 2.1's final database of the same run. Runs r28 and r29 built it in the same make as release 2.1, and
+every database equals run r26's. Every target of release 2.0 holds, and so do the ECO's own.
 
 | target | limit | measured (run r26) | source |
 |---|---|---|---|
@@ -277,26 +280,27 @@ release 2.1's final database of the same run. Every target of release 2.0 holds,
 
 ## What is closed and what is open
 
-All five releases are **signed off**. Run r26 built releases 2.1 and 2.2 from a clean clone of commit cc93b6e with
-`make spare-signoff metal-eco-signoff` (`runs/r26-releases-2v1-2v2.rst`). Release 2.1 passed in one go. Release
-2.2's route stage failed on a spare that a held clock wire blocked, and after the fix of commit b689053 its sign-off
-failed on 1.036 ns of slew at the remapped spare. After commit 06cfa0e the same clone's `make metal-eco-signoff`
-ran release 2.2's stages again from its timing stage to SIGNOFF PASS, with release 2.1 as built. Every own script
-of release 2.0 and the field report pass on both builds. Run r24 rebuilt releases 1.0, 1.1 and 2.0 from a clean
-clone (`runs/r24-rebuild-1v0-1v1-2v0.rst`), equal to their committed digests in every database, and `make
-digest-check` passes on all five builds. `signoff run --release` gives SIGNOFF PASS on each configuration from
-this checkout, lock, faults and record included, with the configurations and records of commit a0fe87c on runs r24's and r26's builds: 31 checks
-for release 1.0, 33 for 1.1, 31 for 2.0, 31 for 2.1 and 32 for 2.2. No sign-off item is open, so the repository has no
-`signoff/pending`.
+All five releases are **signed off**. Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
+one uninterrupted `make spare-signoff metal-eco-signoff`, and gave SIGNOFF PASS on both configurations
+(`runs/r29-one-command-final.rst`). Every own script of release 2.0 and the field report pass on both builds, and
+every database of both equals the digests of run r26. Run r28 did the same from commit 2bfd2ea
+(`runs/r28-one-command-2v1-2v2.rst`). Later commits change only documents and records. Run r24 rebuilt releases
+1.0, 1.1 and 2.0 from a clean clone (`runs/r24-rebuild-1v0-1v1-2v0.rst`), equal to their committed digests in every
+database, and `make digest-check` passes on all five builds. `signoff run --release` gives SIGNOFF PASS on each
+configuration from this checkout, lock, faults and record included, with the configurations and records of commit
+a0fe87c on runs r24's and r26's builds: 31 checks for release 1.0, 33 for 1.1, 31 for 2.0, 31 for 2.1 and 32 for
+2.2. No sign-off item is open, so the repository has no `signoff/pending`. What remains open is the list of known
+weaknesses at the end of this section.
 
-Open: release 2.2 has not yet passed in one uninterrupted `make spare-signoff metal-eco-signoff` from a clean
-checkout of this commit. Run r26 needed the two fixes above between its commands, and a third for its floorplan
-check, which lacked release 2.1's floorplan outline in release 2.2's build folder and passed once the map stage
-copied it.
+Run r26, the first build of both releases, needed three fixes between its commands. Release 2.2's route stage
+failed on a spare that a held clock wire blocked (now mapped again without it, commit b689053), its sign-off failed
+on 1.036 ns of slew at the remapped spare (now mended by a spare buffer, commit 06cfa0e), and its floorplan check
+lacked release 2.1's floorplan outline in its build folder (now copied by the map stage).
 
 The figures of release 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
 ad90d2f, those of release 2.0 from run r22 at commit 42e6d12, and those of releases 2.1 and 2.2 from run r26,
-release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e.
+release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e. Runs r28 and r29 reproduced both releases'
+databases bit for bit.
 
 Closed with releases 2.1 and 2.2:
 
@@ -317,6 +321,9 @@ Closed with releases 2.1 and 2.2:
   written for releases 2.0, 2.1 and 2.2 from their own builds.
 - A relative include made the patched tree of release 1.1 lose release 2.2's rules and stop before its hand-off
   views (run r24); the include now names the checkout's folder.
+- Both releases build and sign off in one uninterrupted make from a clean clone (runs r28 and r29). The route
+  stage writes its stamp again after a pass that followed a new mapping, so the next make does not route the same
+  database once more (run r28, fixed in commit 1aa0c88).
 
 Closed with release 2.0:
 
