@@ -15,6 +15,8 @@ FLOORPLAN_CHECK ?= flow/check_floorplan.py
 GLOBAL_PLACE_HOOK ?=
 PLACE_HOOK ?=
 CHECK_WORK ?= build
+SDC_DIR ?= constraints
+RESET_SIM_FLAGS ?=
 ifneq ($(SETTINGS),flow/settings.tcl)
 export FLOW_SETTINGS := $(SETTINGS)
 endif
@@ -51,12 +53,12 @@ $(BUILD)/stamps/synth: $(RTL) flow/synth.tcl flow/abc_delay.script $(SETTINGS_FI
 	$(stamp)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth.v flow/floorplan.py flow/floorplan.tcl flow/libraries.tcl $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc \
+$(BUILD)/stamps/global_place: $(BUILD)/floorplan.odb flow/global_place.tcl flow/libraries.tcl $(SETTINGS_FILES) $(SDC_DIR)/func.sdc \
   $(GLOBAL_PLACE_HOOK) FORCE
 	$(stamp)
 $(BUILD)/stamps/scan: $(BUILD)/global_place.odb flow/scan_stitch.py $(SETTINGS_FILES) FORCE
 	$(stamp)
-$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS_FILES) constraints/func.sdc \
+$(BUILD)/stamps/place: $(BUILD)/scan.odb flow/place.tcl flow/libraries.tcl $(SETTINGS_FILES) $(SDC_DIR)/func.sdc \
   $(PLACE_HOOK) FORCE
 	$(stamp)
 FORCE:
@@ -209,7 +211,8 @@ scan-sim: $(BUILD)/final.odb
 
 # Four-state simulation: no control output unknown after both resets
 reset-sim: $(BUILD)/synth.v
-	python3 flow/reset_xsim.py --netlist $(BUILD)/synth.v --work $(CHECK_WORK)/reset_sim 2>&1 | tee $(LOGS)/reset_sim.log
+	python3 flow/reset_xsim.py --netlist $(BUILD)/synth.v --work $(CHECK_WORK)/reset_sim $(RESET_SIM_FLAGS) 2>&1 \
+	  | tee $(LOGS)/reset_sim.log
 
 # Floorplan and scan targets on the final database
 floorplan-check: $(BUILD)/final.odb
@@ -293,3 +296,6 @@ digest-fault: $(BUILD)/final.def
 	  --files final.def --threads $(THREADS) | tee build/digest_fault/check.log
 	grep -q "digests: DIFFER release 1.0 final.def" build/digest_fault/check.log
 	@echo "digest-fault: the digest check fails on the moved cell"
+
+# Release 3.0, the 90 MHz grade
+include eco/fast/fast.mk

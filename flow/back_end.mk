@@ -11,15 +11,15 @@ CORNERS := ss tt ff
 .PHONY: cts grt route eco final gds handoff clock-report hold-report skew-schedule abstract-check model-check \
   integration-figures
 
-$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_END_TCL) constraints/func.sdc constraints/shift.sdc FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place.odb flow/cts.tcl flow/clock_tree.tcl $(BACK_END_TCL) $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/grt: $(BUILD)/cts.odb flow/route.tcl flow/antennas.tcl $(BACK_END_TCL) constraints/func.sdc FORCE
+$(BUILD)/stamps/grt: $(BUILD)/cts.odb flow/route.tcl flow/antennas.tcl $(BACK_END_TCL) $(SDC_DIR)/func.sdc FORCE
 	$(stamp)
 $(BUILD)/stamps/route: $(BUILD)/grt.odb flow/route.tcl flow/antennas.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
-$(BUILD)/stamps/eco_shift: $(BUILD)/route.odb $(ECO_TCL) constraints/shift.sdc FORCE
+$(BUILD)/stamps/eco_shift: $(BUILD)/route.odb $(ECO_TCL) $(SDC_DIR)/shift.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/eco: $(BUILD)/eco_shift.odb $(ECO_TCL) constraints/func.sdc FORCE
+$(BUILD)/stamps/eco: $(BUILD)/eco_shift.odb $(ECO_TCL) $(SDC_DIR)/func.sdc FORCE
 	$(stamp)
 $(BUILD)/stamps/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
@@ -108,16 +108,16 @@ $(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb flow/abstract.py flow/check_abstrac
 # Early and late timing models and the SPEF of each corner, one session a corner and mode
 # The shift models read the SPEF that the functional session of their corner extracts.
 $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_shift_$(corner)_late.lib): $(HANDOFF)/$(DESIGN)_shift_%_late.lib: \
-  $(HANDOFF)/$(DESIGN)_%_late.lib flow/finish.tcl flow/timing_model.tcl constraints/shift.sdc
+  $(HANDOFF)/$(DESIGN)_%_late.lib flow/finish.tcl flow/timing_model.tcl $(SDC_DIR)/shift.sdc
 	CORNER=$* MODE=shift $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish_shift_$*.log
 $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner)_late.lib): $(HANDOFF)/$(DESIGN)_%_late.lib: \
-  $(BUILD)/final.odb flow/finish.tcl flow/timing_model.tcl flow/extract.tcl constraints/func.sdc
+  $(BUILD)/final.odb flow/finish.tcl flow/timing_model.tcl flow/extract.tcl $(SDC_DIR)/func.sdc
 	CORNER=$* $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish_$*.log
 $(HANDOFF)/$(DESIGN)_%_early.lib: $(HANDOFF)/$(DESIGN)_%_late.lib ;
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/$(DESIGN)_%_late.lib ;
 
 # Stand-alone constraints of each mode and the clock reference figures, on all three corners' SPEF
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(SDC_DIR)/%.sdc flow/handoff_sdc.tcl $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
 	MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
 $(HANDOFF)/clock_reference_%.tsv: $(HANDOFF)/$(DESIGN)_%.sdc ;
 

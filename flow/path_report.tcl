@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set database [expr {[info exists ::env(PATH_DATABASE)] ? $::env(PATH_DATABASE) : "$build_dir/final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/handoff/${design}_$corner.spef"}]
 set output_dir [expr {[info exists ::env(PATH_REPORT_DIR)] ? $::env(PATH_REPORT_DIR) : $report_dir}]
-set sdc $project_root/constraints/$mode.sdc
+set sdc [set sdc_$mode]
 puts "path_report: $mode at $corner, $database"
 
 # Stop on a missing input

@@ -16,11 +16,14 @@ source.add_argument("--netlist", help="gate-level Verilog, such as the synthesiz
 source.add_argument("--rtl", action="store_true", help="simulate the RTL listed in design.json")
 parser.add_argument("--work", default="build/scan/reset", help="folder for the testbench and logs")
 parser.add_argument("--top", default="sdadc_dbe")
-parser.add_argument("--reset-ns", type=float, default=3 * 40.0 + 2 * 12.698,
-                    help="length of both resets, the specification's minimum of 3 pclk and 2 clk_core cycles")
+parser.add_argument("--core-period-ns", type=float, default=12.698, help="clk_core period of the release")
+parser.add_argument("--reset-ns", type=float,
+                    help="length of both resets, by default the specification's minimum of 3 pclk and 2 clk_core cycles")
 parser.add_argument("--window-ns", type=float, default=8000.0, help="time checked after the resets end")
 parser.add_argument("--zero-delay", action="store_true", help="flops without their unit delay")
 arguments = parser.parse_args()
+if arguments.reset_ns is None:
+    arguments.reset_ns = 3 * 40.0 + 2 * arguments.core_period_ns
 
 pdk = pathlib.Path(os.environ["PDK_ROOT"]) / "sky130A" / "libs.ref"
 cell_models = [pdk / "sky130_fd_sc_hd" / "verilog" / "primitives.v", pdk / "sky130_fd_sc_hd" / "verilog" / "sky130_fd_sc_hd.v"]
@@ -132,7 +135,7 @@ module reset_xsim_tb;
     {(',' + chr(10) + '    ').join(connections)}
   );
 
-  always #6.349 clk_core = !clk_core;
+  always #{arguments.core_period_ns / 2:g} clk_core = !clk_core;
   always #20.0 pclk = !pclk;
 
   task check;
