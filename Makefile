@@ -13,6 +13,7 @@ SETTINGS_BASE ?=
 SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS_BASE) $(SETTINGS))
 FLOORPLAN_CHECK ?= flow/check_floorplan.py
 GLOBAL_PLACE_HOOK ?=
+ECO_HOOK ?=
 PLACE_HOOK ?=
 CHECK_WORK ?= build
 SDC_DIR ?= constraints
@@ -168,7 +169,7 @@ include $(dir $(abspath $(firstword $(MAKEFILE_LIST))))eco/metal/metal.mk
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 .PHONY: test model-test function-test eco-test early
-test: model-test function-test eco-test metal-test ci-flow early
+test: model-test function-test eco-test metal-test fast-test ci-flow early
 
 # Reference model and filter design
 model-test:
@@ -268,14 +269,15 @@ ECO_FILES := synth.v eco_patch.odb eco_scan.odb eco_route.odb eco_repair.odb eco
   final.def handoff/$(DESIGN).v
 METAL_FILES := synth.v eco_map.odb eco_route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
 DIGEST_RELEASES := 1.0:build/$(DESIGN):RELEASE_FILES 1.1:build/$(DESIGN)_1v1/work/$(DESIGN):ECO_FILES \
-  2.0:build/$(DESIGN)_compact:RELEASE_FILES 2.1:build/$(DESIGN)_2v1:RELEASE_FILES 2.2:build/$(DESIGN)_2v2:METAL_FILES
+  2.0:build/$(DESIGN)_compact:RELEASE_FILES 2.1:build/$(DESIGN)_2v1:RELEASE_FILES 2.2:build/$(DESIGN)_2v2:METAL_FILES \
+  3.0:build/$(DESIGN)_3v0:RELEASE_FILES
 digest-check:
 	@status=0; for entry in $(DIGEST_RELEASES); do \
 	  IFS=: read release folder files <<< "$$entry"; \
 	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; METAL_FILES) list="$(METAL_FILES)";; *) list="$(ECO_FILES)";; esac; \
 	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) || status=1; \
 	done; exit $$status
-RELEASES ?= 1.0 1.1 2.0 2.1 2.2
+RELEASES ?= 1.0 1.1 2.0 2.1 2.2 3.0
 digest-record:
 	@test -n "$(RUN)" || { echo "digest-record: give RUN=rNN"; exit 1; }
 	@for entry in $(foreach release,$(RELEASES),$(filter $(release):%,$(DIGEST_RELEASES))); do \

@@ -10,8 +10,9 @@ decisions that later fixed the interfaces between units. Findings T1 to T4
 come from a review of the signed-off block of run r06, and E1 to E4 from a
 review of the plan for the release 1.1 ECO. Findings C1 to C5 come from a
 review of the same kind of the plan for release 2.0, the compact outline,
-and M1 to M5 from one of the plan for releases 2.1 and 2.2, the spare field
-and the metal-only ECO on it.
+M1 to M5 from one of the plan for releases 2.1 and 2.2, the spare field
+and the metal-only ECO on it, and G1 to G8 from one of the plan for release
+3.0, the 90 MHz speed grade.
 Every finding was fixed in the specification as stated, and each row names
 the reference model test, testbench run (by its ``+test`` name), flow script
 or sign-off check that covers it.
@@ -439,3 +440,91 @@ or sign-off check that covers it.
        reach 397 um and are reported apart (run r23).
      - ``make field-report`` on release 2.1's build, and its fault
        ``removed_cluster`` in sign-off
+   * - G1
+     - high
+     - The flow's synthesis delay target of 11,000 ps is the logic time of a
+       12.698 ns cycle, and the compact and spare settings take it over
+       unchanged. At 11.111 ns about 9.4 ns of logic remains, so synthesis
+       would leave cones of 9.4 to 11 ns slow. The trial would count them
+       as misses of the RTL and call for register stages and a new latency
+       that a correct target does not need.
+     - ``flow/fast/settings.tcl`` sets ``abc_delay_target_ps`` to 9,400,
+       and the trial of release 2.2's RTL is synthesized with it.
+     - The record of run r30, which states the delay target beside the
+       worst endpoints by class
+   * - G2
+     - high
+     - A placement exit of 5% of the period is looser than the loss seen in
+       release 2.0, which went from +1.707 ns placed to +0.116 ns after
+       repair at the global route and +0.871 ns at sign-off (runs r20 and
+       r22). A placed slack of -0.55 ns would end near -1.4 ns, and one of
+       +0.55 ns near -0.3 ns.
+     - Trial placements repeat until the placed setup slack at ss is at
+       least +0.9 ns. Run r30 placed release 2.2's RTL at +0.710 ns, so
+       the RTL was changed before the build.
+     - The records of runs r30 and r31 (release 3.0's first build), placed
+       slack against sign-off slack
+   * - G3
+     - high
+     - A three-way coefficient split puts a third partial product into the
+       accumulator's one-cycle sum, a four-operand 36-bit add, on the MACs
+       where release 2.1's worst path (frame counter to MAC3, +0.765 ns)
+       comes to about -0.82 ns at 11.111 ns.
+     - Each MAC adds its three partial products in a register stage of its
+       own (``partial_sum``), so the accumulator adds one product to
+       itself. L becomes 285 cycles, and the specification states it.
+     - The ``mac_accumulate`` group of release 3.0's path report (``make
+       fast-path-report``). The testbench's latency check against 285
+       cycles after every reset
+   * - G4
+     - high
+     - The testbench fixes the minimum reset at 3 x 40 + 2 x 12.698 =
+       145.4 ns and sweeps a reset over 24 core periods. At 11.111 ns the
+       minimum is 142.2 ns, so no reset test runs at the minimum length,
+       and the sweep ends about 256 ns after the reference edge, while a
+       transfer between the clocks ends 280 to 320 ns after it.
+     - Release 3.0's testbench derives the minimum length from the clk_core
+       period it runs at (142.2 ns) and sweeps over
+       ceil(320 ns / period) + 1 steps, 30 at 11.111 ns, spanning 320 ns.
+       The specification states release 3.0's minimum.
+     - Bench runs ``resets`` and ``reset_sweep`` of release 3.0 (``make
+       fast-test``), at the minimum length and over the whole sweep
+   * - G5
+     - low
+     - The half-cycle read budget took 2.3 ns of read slack at 12.698 ns,
+       but the worst of run r12 is 1.823 ns (delay line B), so about 1.0 ns
+       remains in the 5.56 ns half cycle at 11.111 ns.
+     - The budget gives 1.8 ns at 12.698 ns and about 1.0 ns at 11.111 ns,
+       as an estimate on the macros' typical Liberty.
+     - The SRAM slacks of release 3.0's path report (``make
+       fast-path-report``)
+   * - G6
+     - low
+     - The baseline was release 2.0's +0.871 ns, but release 3.0 carries
+       release 2.1's spare field, whose worst path has +0.765 ns, about
+       -0.82 ns at 11.111 ns. A path misses at 11.111 ns when its slack at
+       12.698 ns is under 1.587 ns.
+     - The budgets and the trial use release 2.1's figure and that
+       threshold.
+     - The record of run r30, with release 2.1's figures beside the
+       trial's
+   * - G7
+     - low
+     - Utilization was said to rise from 72% of the rows, a figure that
+       counts the macros as cells. The standard cells fill about 29% of the
+       core outside the macros (287,525 of about 1,007,000 um² in release
+       2.0).
+     - The standard-cell share of the core outside the macros is the figure
+       reported and judged.
+     - The share printed by ``flow/fast/path_classes.tcl`` (``make
+       fast-trial``), 27.0% in run r30
+   * - G8
+     - low
+     - The CIC integrators and half-band accumulators were counted among
+       the recurrences, but the CIC stages are non-recursive and the
+       half-bands have no accumulator. Only the LMS update and the MAC
+       accumulators recur.
+     - Only those two stay one-cycle recurrences, so a register stage is an
+       allowed fix in the CIC and the half-bands.
+     - The path classes of run r30, with no CIC or half-band path within
+       2.5 ns

@@ -476,6 +476,45 @@ and power come from its own build.
    :end-before: .. scan-end
 
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.2's function built again from RTL at 90 MHz in
+release 2.0's outline, pins and power grid, with release 2.1's spare field.
+The chip takes either grade in the same place, with the same pins and
+keep-outs. clk_core runs at 11.111 ns, and the external delays of every
+port stay the same in ns, so the modulator and the baseband block see the
+same budgets as before. Its timing models, clock arrivals, scan chains and
+power come from its own build, and its minimum reset length is 142.2 ns.
+Its views have release 1.0's file names under ``build/sdadc_dbe_3v0``, and
+``make fast`` builds them from a clean checkout. Take every view of release
+3.0 together, and never mix them with another release's.
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. pins-start
+   :end-before: .. pins-end
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. clocks-start
+   :end-before: .. clocks-end
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. model-start
+   :end-before: .. model-end
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. straps-start
+   :end-before: .. straps-end
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. power-start
+   :end-before: .. power-end
+
+.. include:: integration_figures_3v0.inc
+   :start-after: .. scan-start
+   :end-before: .. scan-end
+
+
 Renewing the figures
 ====================
 
@@ -486,14 +525,15 @@ database equals that of run r12, the release 1.0 sign-off, release
 builds of run r26. Each was read with the report of its
 release's ``signoff run --release`` on that build.
 
-``make signoff``, ``make compact-signoff``, ``make spare-signoff`` and
-``make metal-eco-signoff`` run the model check, so after the release run
+``make signoff``, ``make compact-signoff``, ``make spare-signoff``,
+``make metal-eco-signoff`` and ``make fast-signoff`` run the model check, so after the release run
 you renew the tables of each release with::
 
    make integration-figures RUN=rNN
    make compact-integration-figures RUN=rNN
    make spare-integration-figures RUN=rNN
    make metal-integration-figures RUN=rNN
+   make fast-integration-figures RUN=rNN
 
 The target reads the build's hand-off views, scan chain list and final
 database, the model check under the build's check folder and the sign-off
@@ -502,7 +542,8 @@ report in ``build/signoff`` under the build folder's name, and writes
 ``doc/integration_figures_2v0.inc`` for release 2.0. It takes the release
 from the build folder's name, so on ``build/sdadc_dbe_2v1`` and
 ``build/sdadc_dbe_2v2`` it writes ``doc/integration_figures_2v1.inc`` and
-``doc/integration_figures_2v2.inc``. To read another sign-off report, for
+``doc/integration_figures_2v2.inc``, and on ``build/sdadc_dbe_3v0``
+``doc/integration_figures_3v0.inc``. To read another sign-off report, for
 example that of a release run in ``build/signoff/release_sdadc_dbe``, give
 its path as ``FIGURES_SIGNOFF``. The generator stops with a FAIL line on a
 missing input, an unreadable line and a sign-off report that did not judge

@@ -8,7 +8,8 @@ resource. The units behind it are described in *sdadc_dbe specification*.
 
 Cycle n of clk_core is the time between two rising edges, and a register
 "in cycle n" shows the value it took at the edge that starts cycle n. Tc is
-the clk_core period (12.698 ns) and Tp the pclk period (40 ns).
+the clk_core period (12.698 ns, or 11.111 ns in release 3.0) and Tp the
+pclk period (40 ns).
 
 
 Ports
@@ -93,14 +94,14 @@ Pin positions of release 2.0
 
 Release 2.0 has release 1.0's ports on the same edges and layers, in the
 same order along each edge, in a die of 2039.64 x 1272.96 um. Releases
-2.1 and 2.2 keep release 2.0's outline and every pin position below, and
-sign-off's frozen check holds release 2.2's pins to release 2.1's. Release
-1.0's positions are given in *sdadc_dbe integration*, section Placement.
-Each position below is the centre of a pin along its edge, measured from
-the lower left corner of the die (y on the west and east edges, x on the
-north and south edges). The positions are those of the floorplan of run
-r20, computed from its centre band and pitch as the floorplan script
-places them.
+2.1, 2.2 and 3.0 keep release 2.0's outline and every pin position below,
+and sign-off's frozen check holds release 2.2's pins to release 2.1's.
+Release 1.0's positions are given in *sdadc_dbe integration*, section
+Placement. Each position below is the centre of a pin along its edge,
+measured from the lower left corner of the die (y on the west and east
+edges, x on the north and south edges). The positions are those of the
+floorplan of run r20, computed from its centre band and pitch as the
+floorplan script places them.
 
 The west pins run from north to south in this order. ``clk_core`` lies on
 the met3 track nearest the middle of the band between the capture macro
@@ -204,8 +205,8 @@ IRQ_STATUS that a write can clear.
 =========  ============  ======  ==========  ==========================================================
 Address    Name          Access  Default     Fields
 =========  ============  ======  ==========  ==========================================================
-0x000      ID            RO      by release  Block identifier, 0x44424501 in releases 1.0 to 2.1 and 0x44424502 in
-                                             release 2.2, [7:0] revision
+0x000      ID            RO      by release  Block identifier, [7:0] revision. 0x44424501 in releases 1.0 to 2.1,
+                                             0x44424502 in release 2.2 and 0x44424503 in release 3.0
 0x004      CTRL          RW      0x00000000  [0] lms_enable, [1] tone_enable, [2] monitor_enable,
                                              [3] monitor_any_sign (release 1.1)
 0x008      TONE          RW      0x00000040  [11:0] half_period in cycles
@@ -470,7 +471,8 @@ East port
 its value between these cycles. ``bb_chirp`` is 1 only with ``bb_valid``,
 on the sample whose filter window is centred on sample 1 of the chirp word.
 If the chirp word is on ``mod_data`` in cycle w, that sample is on the east
-port in cycle w + L, with L = 284. L is the same after every reset.
+port in cycle w + L, with L = 284 (285 in release 3.0). L is the same
+after every reset.
 
 A chirp restarts the frame when it is the first after a core reset, or when
 it does not arrive a multiple of 16 cycles after the frame's phase. For a
@@ -489,7 +491,8 @@ Tagged sample                                 w + 284
 
 A tag of the old phase that would have come after w + 3 is dropped with its
 sample. The samples between w + 12 and the tagged sample are the filters'
-response to a stream that starts at the restart.
+response to a stream that starts at the restart. In release 3.0 every
+``bb_valid`` cycle of this table is one cycle later (section Release 3.0).
 
 
 Resets
@@ -522,7 +525,8 @@ First ``bb_valid``, value 0 and no tag, on the reset phase   r0 + 11, then every
 ===========================================================  =============================
 
 The first chirp after the reset restarts the frame as described under East
-port, without a re-phase event, and sets STATUS.frame_locked.
+port, without a re-phase event, and sets STATUS.frame_locked. In release 3.0
+the first ``bb_valid`` is in r0 + 12 (section Release 3.0).
 
 Resend
 ------
@@ -638,3 +642,65 @@ one outcome, given here. The order is free only where the table says so.
        its defaults (every CTRL enable clear) until the resend after
        ``presetn``. In both orders the core shadows equal the pclk copies
        once the resend is done.
+
+
+Release 3.0
+===========
+
+Release 3.0 runs clk_core at 11.111 ns (90 MHz), from a modulator clock of
+720 MHz, and has release 2.2's function. Its ports, registers, pin
+positions and rules are release 2.2's except where the table below differs,
+and every other figure given in cycles holds with the shorter Tc. The
+external delays of the ports stay the same in ns, as *sdadc_dbe
+specification*, section Speed grade of release 3.0, gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Releases 1.0 to 2.2
+     - Release 3.0
+   * - clk_core period Tc
+     - 12.698 ns (78.75 MHz)
+     - 11.111 ns (90 MHz)
+   * - Samples on ``mod_data``
+     - 630 MS/s
+     - 720 MS/s
+   * - Samples on the east port, one every 16 cycles
+     - 4.921875 MS/s
+     - 5.625 MS/s
+   * - ID
+     - 0x44424501, or 0x44424502 in release 2.2
+     - 0x44424503
+   * - L, from the ``mod_chirp`` word to the ``bb_chirp`` sample
+     - 284 cycles
+     - 285 cycles
+   * - Minimum length of ``rst_core_n`` and of ``presetn``,
+       3 Tp + 2 Tc
+     - 145.4 ns
+     - 142.2 ns
+   * - First ``bb_valid`` after a core reset
+     - r0 + 11
+     - r0 + 12
+   * - Last ``bb_valid`` of the old phase, for a restarting chirp in
+       cycle w
+     - w + 3 at the latest
+     - w + 4 at the latest
+   * - No ``bb_valid`` at that restart
+     - w + 4 to w + 11
+     - w + 5 to w + 12
+   * - First ``bb_valid`` of the new phase, value 0
+     - w + 12
+     - w + 13
+   * - Tagged sample of that chirp
+     - w + 284
+     - w + 285
+
+The final FIR has one more register stage, so every sample leaves the east
+port one cycle later with the same value and tag, and ``bb_valid`` is 1 in
+exactly one cycle of every 16 as before. The re-phase event of a restarting
+chirp stays in cycle w + 2. The west port, the calibration, the monitor, the
+capture path, the APB accesses and the resend keep their timing in cycles.
+The minimum reset lengths keep their count of cycles, so they are 3.2 ns
+shorter in release 3.0.

@@ -19,7 +19,7 @@ $(BUILD)/stamps/route: $(BUILD)/grt.odb flow/route.tcl flow/antennas.tcl $(BACK_
 	$(stamp)
 $(BUILD)/stamps/eco_shift: $(BUILD)/route.odb $(ECO_TCL) $(SDC_DIR)/shift.sdc FORCE
 	$(stamp)
-$(BUILD)/stamps/eco: $(BUILD)/eco_shift.odb $(ECO_TCL) $(SDC_DIR)/func.sdc FORCE
+$(BUILD)/stamps/eco: $(BUILD)/eco_shift.odb $(ECO_TCL) $(SDC_DIR)/func.sdc $(ECO_HOOK) FORCE
 	$(stamp)
 $(BUILD)/stamps/final: $(BUILD)/eco.odb flow/finish.tcl flow/extract.tcl $(BACK_END_TCL) FORCE
 	$(stamp)
@@ -54,6 +54,8 @@ $(BUILD)/route.odb: $(BUILD)/stamps/route
 	ROUTE_STAGE=detailed THREADS=$(THREADS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # Post-route ECO, shift mode then functional mode, each on the parasitics extracted from its input
+# A release may name scripts in ECO_HOOK, which then mend the functional stage's database in place on its own
+# extracted parasitics.
 # Each stage extracts its input at ss and ff in sessions of their own. The shift stage routes its changes
 # globally, and the functional stage routes both stages' changes in detail.
 eco: $(BUILD)/eco.odb
@@ -68,6 +70,11 @@ $(BUILD)/eco_shift.odb: $(BUILD)/stamps/eco_shift
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco
 	$(call eco_extract,eco_shift)
 	ECO_STAGE=func THREADS=$(THREADS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco_func.log
+ifneq ($(ECO_HOOK),)
+	$(call eco_extract,eco)
+	$(foreach hook,$(ECO_HOOK),ECO_DATABASE=$@ ECO_SPEF_PREFIX=$(BUILD)/eco/eco THREADS=$(THREADS) $(OPENROAD) $(hook) \
+	  2>&1 | tee $(LOGS)/eco_$(basename $(notdir $(hook))).log || exit 1;)
+endif
 
 # Extract a database of the build at ss and ff, each in a session of its own
 define eco_extract
@@ -139,6 +146,7 @@ FIGURES_RELEASE_$(DESIGN) := 1.0
 FIGURES_RELEASE_$(DESIGN)_compact := 2.0
 FIGURES_RELEASE_$(DESIGN)_2v1 := 2.1
 FIGURES_RELEASE_$(DESIGN)_2v2 := 2.2
+FIGURES_RELEASE_$(DESIGN)_3v0 := 3.0
 FIGURES_RELEASE ?= $(FIGURES_RELEASE_$(BUILD_NAME))
 FIGURES_SIGNOFF ?= build/signoff/$(BUILD_NAME)/report.json
 FIGURES_OUTPUT ?= doc/integration_figures$(if $(filter-out 1.0,$(FIGURES_RELEASE)),_$(subst .,v,$(FIGURES_RELEASE))).inc

@@ -126,7 +126,22 @@ if {$stage eq "tree"} {
     set clock_tree::nodes {}
     set clock_tree::leaves {}
     clock_tree::build [dict get $tree_roots $clock] $clock
-    clock_tree::split_heavy 0.3
+
+    # Twin the heavy nodes, in more rounds where a release asks, because twins load their parents
+    # The RMS current of a clock net grows with the root of the frequency, so a faster release sets a lower limit.
+    set twin_limit [expr {[info exists clock_twin_limit] ? $clock_twin_limit : 0.3}]
+    set twin_rounds [expr {[info exists clock_twin_rounds] ? $clock_twin_rounds : 1}]
+    for {set round 1} {$round <= $twin_rounds && [clock_tree::split_heavy $twin_limit] > 0} {incr round} {}
+
+    # Give the last trunk inverter a twin that takes half of the first level, where a release asks
+    if {$clock eq "clk_core" && [info exists clock_root_twin] && $clock_root_twin} {
+      set root_net [dict get $tree_roots $clock]
+      set driver [[$root_net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set twin_net [clock_tree::cell $trunk_cell clkinv_trunk_$clock [[$driver findITerm A] getNet] $x $y]
+      clock_tree::move_loads [lindex [clock_tree::split [clock_tree::loads $root_net]] 1] $twin_net
+      puts "cts: $clock root inverter [$driver getName] twinned"
+    }
     set candidates {}
     foreach node $clock_tree::nodes {
       if {[lindex $node 2] >= 2} {
@@ -228,6 +243,30 @@ if {$stage eq "tree"} {
         [expr {$clock eq "clk_core" ? $feeder_root : [dict get $tree_roots $clock]}] $target 0.1] moved cells
       dict set clock_cells $clock $cells
       puts [format "cts: %s pass %d: %d gates and SRAM ports moved toward %.3f ns" $clock $pass $moved $target]
+    }
+
+    # Split each long feeder wire with a repeater halfway to its load, where a release asks
+    # A feeder's clkbuf_16 can drive over a millimetre of wire, whose RMS current at 90 MHz passed the kit's rule in
+    # the driver's met2 pin access. Each half then carries half the wire.
+    if {[info exists clock_feeder_limit]} {
+      foreach inst [$block getInsts] {
+        if {![string match clkbuf_feed_* [$inst getName]] || [string match clkbuf_feed_repeat_* [$inst getName]]} {
+          continue
+        }
+        set net [[$inst findITerm X] getNet]
+        set sinks [clock_tree::loads $net]
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        set load [expr {[clock_tree::span [concat $sinks [list [list driver $x $y]]]] * $clock_tree::wire_cap_per_um}]
+        if {$load <= $clock_feeder_limit} {
+          continue
+        }
+        lassign [clock_tree::centroid $sinks] sink_x sink_y
+        lassign [clock_tree::clear_of_macros [expr {($x + $sink_x) / 2}] [expr {($y + $sink_y) / 2}] $sinks] \
+          middle_x middle_y
+        clock_tree::move_loads $sinks [clock_tree::cell sky130_fd_sc_hd__clkbuf_16 clkbuf_feed_repeat $net $middle_x \
+          $middle_y]
+        puts [format "cts: %s carries about %.3f pF of wire, split by a repeater" [$inst getName] $load]
+      }
     }
     puts "cts: $clock: [clock_tree::prune] idle inverters removed"
     clock_tree::size_nodes

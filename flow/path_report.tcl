@@ -150,8 +150,9 @@ foreach path_end $path_ends {
 }
 
 # Named path groups of the settings, worst setup at ss and worst hold at ff
-# A settings file may list named_paths, each {name from to}. Each end is {registers GLOB} for the clock or data
-# pins of the flops whose names, without escapes, match, or {ports GLOB} for the ports.
+# A settings file may list named_paths, each {name from to ?modes?}. Each end is {registers GLOB} for the clock or
+# data pins of the flops whose names, without escapes, match, or {ports GLOB} for the ports. An entry that names
+# its modes is reported in those only.
 proc group_ends {end side} {
   lassign $end kind pattern
   if {$kind eq "ports"} {
@@ -167,7 +168,10 @@ proc group_ends {end side} {
 }
 set named_lines {}
 foreach entry [expr {[info exists named_paths] ? $named_paths : {}}] {
-  lassign $entry name from to
+  lassign $entry name from to modes
+  if {[llength $modes] > 0 && $mode ni $modes} {
+    continue
+  }
   set from_pins [group_ends $from from]
   set to_pins [group_ends $to to]
   set path_end ""

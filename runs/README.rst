@@ -324,3 +324,21 @@ record of each run that decided something sits beside this table.
      - 0
      - 292,300
      - r29-one-command-final.rst
+   * - r30
+     - trial of release 2.2's RTL at 11.111 ns, placement (delay target 9,400 ps)
+     - +0.710
+     - 0.00
+     - +0.111
+     - not run
+     - not run
+     - 272,215 without taps
+     - r30-fast-trial.rst
+   * - r30
+     - the same trial after the tree and global routing with repair
+     - -0.060
+     - -0.18
+     - +0.043
+     - 0
+     - not run
+     - not measured
+     - r30-fast-trial.rst

@@ -5,7 +5,7 @@ FAST_BUILD := build/$(FAST_NAME)
 FAST_TREE := $(FAST_BUILD)/project
 FAST_PATCHES ?= $(METAL_PATCHES) eco/fast/design.patch eco/fast/rtl.patch eco/fast/model.patch eco/fast/tb.patch
 
-.PHONY: fast fast-source fast-test fast-trial fast-signoff
+.PHONY: fast fast-source fast-test fast-trial fast-signoff fast-formal
 
 # Patched copy of the design with the patches of releases 1.1 and 2.2 and then release 3.0's
 fast-source: $(FAST_BUILD)/design.json
@@ -28,7 +28,7 @@ FAST := $(MAKE) --no-print-directory SETTINGS=flow/fast/settings.tcl \
   SETTINGS_BASE="flow/compact/settings.tcl flow/spare/settings.tcl" BUILD_NAME=$(FAST_NAME) RTL_DIR=$(FAST_TREE)/rtl \
   SDC_DIR=constraints/fast FLOORPLAN_CHECK=flow/compact/check_floorplan.py \
   GLOBAL_PLACE_HOOK="flow/compact/read_registers.py flow/spare/spares.py" PLACE_HOOK=flow/spare/fix_spares.py \
-  CHECK_WORK=$(FAST_BUILD)/checks RESET_SIM_FLAGS="--core-period-ns 11.111"
+  ECO_HOOK=flow/fast/eco_slew.tcl CHECK_WORK=$(FAST_BUILD)/checks RESET_SIM_FLAGS="--core-period-ns 11.111"
 fast: fast-source
 	$(FAST) handoff
 fast-%: fast-source
@@ -53,3 +53,32 @@ fast-signoff: fast
 	  $(FAST) $$check || { echo "fast-signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Prove release 3.0's FIR stage equal to release 2.2's one cycle later, see a copy with a late start fail, and
+# compare the MAC products of both releases for every pair and coefficient of the package
+FAST_FORMAL = $(FAST_BUILD)/formal
+FORMAL_DESIGN_FILES := dbe_filter_pkg.sv cell_clock_gate.sv sram_256x32.sv fir_mac.sv fir_decim.sv decim_ctrl.sv
+
+fast-formal: fast-source
+	rm -rf $(FAST_FORMAL)
+	mkdir -p $(FAST_FORMAL)/reference/tree $(FAST_FORMAL)/design $(FAST_FORMAL)/late_start
+	cp -r rtl tb model tests design.json $(FAST_FORMAL)/reference/tree/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(FAST_FORMAL)/reference/tree < $$patch || exit 1; done
+	sed -e 's/^module fir_decim$$/module fir_decim_reference/' -e 's/^    fir_mac #($$/    fir_mac_reference #(/' \
+	  $(FAST_FORMAL)/reference/tree/rtl/fir_decim.sv > $(FAST_FORMAL)/reference/fir_decim_reference.sv
+	sed -e 's/^module fir_mac #($$/module fir_mac_reference #(/' \
+	  $(FAST_FORMAL)/reference/tree/rtl/fir_mac.sv > $(FAST_FORMAL)/reference/fir_mac_reference.sv
+	sed -e 's/^module decim_ctrl #($$/module decim_ctrl_reference #(/' \
+	  $(FAST_FORMAL)/reference/tree/rtl/decim_ctrl.sv > $(FAST_FORMAL)/reference/decim_ctrl_reference.sv
+	grep -q "^    fir_mac_reference #($$" $(FAST_FORMAL)/reference/fir_decim_reference.sv
+	grep -q "^module fir_mac_reference #($$" $(FAST_FORMAL)/reference/fir_mac_reference.sv
+	grep -q "^module decim_ctrl_reference #($$" $(FAST_FORMAL)/reference/decim_ctrl_reference.sv
+	cp $(addprefix $(FAST_TREE)/rtl/,$(FORMAL_DESIGN_FILES)) $(FAST_FORMAL)/design/
+	sed -e "s/^  assign start_next = (frame == 4'd4);$$/  assign start_next = (frame == 4'd5);/" \
+	  $(FAST_TREE)/rtl/fir_decim.sv > $(FAST_FORMAL)/late_start/fir_decim.sv
+	grep -q "^  assign start_next = (frame == 4'd5);$$" $(FAST_FORMAL)/late_start/fir_decim.sv
+	FIR_STAGE=$(FAST_FORMAL) sby -f --prefix $(FAST_FORMAL)/fir_stage tests/formal/fir_stage.sby
+	verilator --binary --timing --build-jobs 4 -Wno-fatal --top fir_stage_products --Mdir $(FAST_FORMAL)/products \
+	  -o products $(FAST_FORMAL)/design/dbe_filter_pkg.sv $(FAST_FORMAL)/design/fir_mac.sv \
+	  $(FAST_FORMAL)/reference/fir_mac_reference.sv tests/formal/fir_stage_products.sv
+	$(FAST_FORMAL)/products/products

@@ -10,6 +10,10 @@ puts "path_classes: $database at ss, endpoints under $threshold ns"
 read_db $database
 set corners {ss}
 source $project_root/flow/libraries.tcl
+# Time a database after the tree with propagated clocks
+if {[info exists ::env(CLASS_PROPAGATED)] && $::env(CLASS_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_func
 estimate_parasitics [expr {[info exists ::env(CLASS_PARASITICS)] ? "-$::env(CLASS_PARASITICS)" : "-placement"}]
 
@@ -101,4 +105,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "path_classes: standard cells %.0f um2 in %.0f um2 of core outside the macros, %.1f%%" $cell_area \
   [expr {$core_area - $macro_area}] [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+if {[info exists ::env(CLASS_REPORT)]} {
+  tee -file $::env(CLASS_REPORT) -quiet {report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap input_pin fanout}}
+}
 puts "path_classes: [llength $path_ends] endpoints under $threshold ns, table in $output"
