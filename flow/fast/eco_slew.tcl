@@ -3,6 +3,7 @@
 source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [file join [file dirname [info script]] .. settings.tcl]}]
 source $project_root/flow/report.tcl
 source $project_root/flow/antennas.tcl
+source $project_root/flow/clock_tree.tcl
 set database $::env(ECO_DATABASE)
 read_db $database
 source $project_root/flow/libraries.tcl
@@ -41,10 +42,12 @@ if {[dict size $violating] == 0} {
   exit
 }
 
-# Split each long net with a repeater halfway to its far loads
+# Give each far load of a long net a repeater halfway to it
 # The driver's own size cannot help once the wire's resistance sets the slew, as on the scan_mode net that runs
-# from the south edge to the clock mux at the west pin. The repeater takes the loads over the limit, and the
-# antenna diodes of the old route are removed, since the new routes get their own repair below.
+# from the south edge to both clock muxes. One repeater for all the far loads of that net put half a picofarad
+# behind a buf_8 (1.283 ns at ss), so each load gets its own. The antenna diodes within 50 um of a load move with
+# it, since the old route put them there. Removing them instead crashed the antenna repair that follows (a removed
+# instance in its search tree).
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -52,6 +55,7 @@ foreach inst [$block getInsts] {
 }
 set count 0
 set changed_nets {}
+set diode_reach [expr {50 * $dbu}]
 dict for {name iterms} $violating {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -59,44 +63,53 @@ dict for {name iterms} $violating {
     puts "eco_slew: FAIL, net $name has no driver"
     exit 1
   }
-  set loads {}
-  set xs {}
-  set ys {}
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set load_iterms {}
   foreach iterm [lsort -unique $iterms] {
-    if {[string match *diode* [[[$iterm getInst] getMaster] getName]] || [$iterm isOutputSignal]} {
-      continue
+    if {![string match *diode* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
+      lappend load_iterms $iterm
     }
-    lappend loads [sta::find_pin [$iterm getName]]
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
   }
-  if {[llength $loads] == 0} {
+  if {[llength $load_iterms] == 0} {
     puts "eco_slew: FAIL, net $name has only diodes over the limit"
     exit 1
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
-  set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *diode* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+  lappend changed_nets $net
+  foreach iterm $load_iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {[string match *diode* [[[$other getInst] getMaster] getName]]} {
+        lassign [$other getAvgXY] found diode_x diode_y
+        if {abs($diode_x - $load_x) + abs($diode_y - $load_y) <= $diode_reach} {
+          lappend diodes $other
+        }
+      }
     }
+
+    # Place the repeater halfway, off any macro
+    lassign [clock_tree::clear_of_macros [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}] \
+      [list [list $iterm $load_x $load_y]]] x y
+
+    # Take the repeater from the load's new net, since insert_buffer adds a number to the names it is given
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list [sta::find_pin [$iterm getName]]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slew_$count \
+      -net_name eco_slew_${count}_net
+    set output [$iterm getNet]
+    set buffer [[$output getFirstOutput] getInst]
+    if {$buffer eq "NULL" || ![string match eco_slew_* [$buffer getName]]} {
+      puts "eco_slew: FAIL, no repeater drives [$iterm getName] after insert_buffer"
+      exit 1
+    }
+    foreach diode $diodes {
+      $diode disconnect
+      $diode connect $output
+    }
+    puts [format "eco_slew: %s of net %s behind %s at (%.1f, %.1f) with %d diodes" [$iterm getName] $name \
+      [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $diodes]]
+    lappend changed_nets $output
+    incr count
   }
-  set buffer_name eco_slew_$count
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $name -load_pins $loads -location [list $x $y] \
-    -buffer_name $buffer_name -net_name ${buffer_name}_net
-  puts [format "eco_slew: net %s split by %s at (%.1f, %.1f) for %d loads" $name $buffer_name $x $y [llength $loads]]
-  set buffer [$block findInst $buffer_name]
-  if {$buffer eq "NULL"} {
-    puts "eco_slew: FAIL, no repeater $buffer_name after insert_buffer"
-    exit 1
-  }
-  lappend changed_nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
-  incr count
 }
 
 # Legalize the repeaters around the cells that stay
