@@ -462,8 +462,8 @@ or sign-off check that covers it.
      - Trial placements repeat until the placed setup slack at ss is at
        least +0.9 ns. Run r30 placed release 2.2's RTL at +0.710 ns, so
        the RTL was changed before the build.
-     - The records of runs r30 and r31 (release 3.0's first build), placed
-       slack against sign-off slack
+     - The records of runs r30, r31 and r32, placed slack against sign-off
+       slack
    * - G3
      - high
      - A three-way coefficient split puts a third partial product into the

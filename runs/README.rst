@@ -342,3 +342,30 @@ record of each run that decided something sits beside this table.
      - not run
      - not measured
      - r30-fast-trial.rst
+   * - r31
+     - first build of release 3.0 at 11.111 ns (commit a18ad7a with the RTL patches of 66b2c81), placement
+     - +1.153
+     - 0.00
+     - +0.110
+     - not run
+     - not run
+     - 284,975 without taps
+     - r31-release-3v0.rst
+   * - r31
+     - the same build at sign-off, slew on the scan_mode net and the trunk current rule missed
+     - +0.539
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 307,619
+     - r31-release-3v0.rst
+   * - r32
+     - release 3.0 with the clock rules and the slew stage, four attempts, sign-off pass (commit 8375f21)
+     - +0.639
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 308,729
+     - r32-release-3v0-closure.rst

@@ -64,12 +64,14 @@ dict for {name iterms} $violating {
     exit 1
   }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set load_iterms {}
-  foreach iterm [lsort -unique $iterms] {
+  # Take the loads in the order of their names, so that the repeaters are named the same in every run
+  set load_names {}
+  foreach iterm $iterms {
     if {![string match *diode* [[[$iterm getInst] getMaster] getName]] && ![$iterm isOutputSignal]} {
-      lappend load_iterms $iterm
+      lappend load_names [$iterm getName]
     }
   }
+  set load_iterms [lmap load [lsort -unique $load_names] {$block findITerm $load}]
   if {[llength $load_iterms] == 0} {
     puts "eco_slew: FAIL, net $name has only diodes over the limit"
     exit 1

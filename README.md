@@ -6,7 +6,7 @@ through a CIC, two half-bands and a 120-tap FIR, and delivers one 16-bit sample 
 to the baseband FFT block. Beside the decimator it calibrates the modulator's four loop coefficients with a
 test tone and a sign-sign LMS engine, resets the modulator when it overloads, and captures CIC samples into
 two ping-pong buffers for replay or readout over APB4. The block is one flat level on sky130hd, clocked at
-78.75 MHz, with six SRAM macros.
+78.75 MHz, with six SRAM macros. Release 3.0 is the same function at 90 MHz (5.625 MS/s) for a faster receiver.
 
 ![Routed layout of run r12](runs/r12-routed.png)
 
@@ -19,6 +19,12 @@ Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they 
 | release 1.0, cells that the ECO removes in red (run r17) | release 1.1, cells that the ECO added in red (run r17) |
 |---|---|
 | ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
+
+| release 2.1, routed (run r26's database) | release 3.0, routed (run r32) |
+|---|---|
+| ![Release 2.1 routed](runs/r32-release-2v1-scaled.png) | ![Release 3.0 routed](runs/r32-release-3v0.png) |
+
+Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 
 | release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, the six spares that it uses in red and its 21 rerouted nets in yellow (run r26) |
 |---|---|
@@ -237,7 +243,7 @@ commit 42e6d12. SRAM timing rests on the same typical-only views as release 1.0.
 | scan chains | 8, within one flop | 370 to 371 flops, 1 lockup latch, every position as listed | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
 | layers | signals met1 to met4, power met4 and met5 | as stated | `flow/compact/check_floorplan.py`, signoff routing |
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
-| cells | reported | 40,546 at synthesis, 45,672 placed, 287,525 um², 72.1% of the core | signoff size, placement |
+| cells | reported | 40,546 at synthesis, 45,672 placed, 287,525 um², 28.6% of the 1,007,094 um² of core outside the macros (72.1% of the whole core, macros counted) | signoff size, placement |
 | coverage, mutants | 90% lines and branches | 98.8% and 98.4%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt | reported | 99.4 mW, of which 65.6 mW in the SRAMs | signoff power |
 
@@ -298,6 +304,41 @@ every database equals run r26's. Every target of release 2.0 holds, and so do th
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
 | static IR drop; power at tt | 2%; reported | 0.06%; 99.7 mW | signoff ir, power |
 
+### Release 3.0
+
+Every figure comes from run r32 (`runs/r32-release-3v0-closure.rst`), `make fast-signoff THREADS=8` in the project
+checkout at commit 8375f21, whose last stages ran there after the repeater fix. Placement figures are those of run r31, whose netlist and
+placed database are equal to run r32's.
+
+| target | limit | measured (run r32) | source |
+|---|---|---|---|
+| sign-off of release 3.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_fast.toml` |
+| clk_core | 11.111 ns, uncertainty 0.40 / 0.05 ns | 11.111 ns, 0.40 / 0.05 ns | `constraints/fast/func.sdc`, signoff clocks |
+| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.639 ns (func, `coefficients[0][1]` into MAC0's `product_low`) | signoff slack, `flow/path_report.tcl` |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (func and shift, ff) | signoff slack |
+| placed setup slack at ss | at least +0.9 ns | +1.153 ns, no endpoint under +0.9 ns | `flow/fast/path_classes.tcl` (run r31) |
+| path groups at ss | reported | `lms_update` +2.084, `mac_accumulate` +1.773, `mac_multiply` +0.639, `frame_decode` +3.125, west inputs +2.045, west outputs +3.586, east outputs +3.088 ns | `flow/path_report.tcl` |
+| half-cycle macro read at ss | reported (about 1.0 ns expected) | +2.562 ns, `u_capture_buf.g_macro[0]` | `flow/path_report.tcl` |
+| crossings | `set_max_delay` at most 11.0 ns, each with its reason | 11.0 ns, 18 exceptions | signoff exceptions, crossings |
+| clk_core insertion delay at ss | at most 3.5 ns | 3.093 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.514 ns at ss, 0.231 ns at ff; no offset scheduled | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.068 ns (ss), 0.085 ns (ff) | `flow/clock_report.tcl` |
+| clock trunk current | the kit's rules | 53 segments within them, worst 94.0% | `flow/trunk_current.tcl` |
+| hold buffers | under 8% of cell area | 0.70% (216 cells) | `flow/hold_report.py` |
+| latency and interval | fixed, at most 320 cycles; 16 | 285 and 16 after every reset | testbench workload run |
+| minimum reset length | 3 pclk + 2 clk_core | 142.2 ns in the bench's reset tests and the reset X check | testbench, `flow/reset_xsim.py` |
+| ID | 0x44424503 | 0x44424503 | bench runs `registers`, `resets`, `tone_gate` |
+| die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline and pins | signoff goals, `flow/compact/check_floorplan.py` |
+| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 43 clusters, 1.59%, reach 135.5 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| static IR drop | 2% per rail, with 9.2 and 5.8 mW macros | 0.07% | signoff ir |
+| layers | met1 to met4 signals, met4 and met5 power | as required | signoff routing, grid |
+| timing models against flat timing | within 30 ps | within 12 ps, ss, tt and ff | `flow/model_check.py` |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| scan chains | within one flop | 404 to 405 flops, 3,233 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| cells | below 72,000 | 42,026 at synthesis (release 2.1: 40,546), 48,222 placed, 308,729 um² | signoff size, synthesis |
+| standard-cell utilization | reported | 28.3% of the core outside the macros at placement, 30.7% at sign-off | `flow/fast/path_classes.tcl`, signoff size |
+| power, workload at tt | reported (about 113 mW expected) | 117.6 mW | signoff power |
+
 ## What is closed and what is open
 
 All five releases are **signed off**. Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
@@ -321,6 +362,29 @@ The figures of release 1.0 come from run r12 at commit 3e8c59f, those of release
 ad90d2f, those of release 2.0 from run r22 at commit 42e6d12, and those of releases 2.1 and 2.2 from run r26,
 release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e. Runs r28 and r29 reproduced both releases'
 databases bit for bit.
+
+Closed with release 3.0:
+
+- A trial of release 2.2's RTL at 11.111 ns with the 9,400 ps synthesis target sorted the placed endpoints by class
+  and found the MAC multiply and frame decode classes short of +0.9 ns, the LMS update at +2.296 ns and no
+  accumulate, CIC, half-band, macro, port or crossing path within 2.5 ns (design review G1, G6, G8, run r30).
+- Release 3.0's RTL keeps the LMS update and the MAC accumulators as one-cycle recurrences and adds the partial
+  products in a stage of their own (G3). It placed at +1.153 ns with no endpoint under +0.9 ns (G2, run r31), and
+  signed off at +0.639 ns (run r32).
+- The testbench expects ID 0x44424503 and L = 285, derives the minimum reset length (142.2 ns) and a 30-step
+  reset sweep over 320 ns from the period (G4), and fails only those two checks on release 2.2's RTL. Two checks of
+  release 2.2's bench that failed at the new period on release 2.2's RTL through timing alone were corrected
+  (specification, Speed grade of release 3.0, Verification). `make fast-test` runs the model tests, bench,
+  coverage (98.8% of lines, 98.4% of branches) and mutants (29 of 30, and 20 of 20 in control logic) in `make test`.
+- `make fast-formal` proves by k-induction that release 3.0's FIR stage gives release 2.2's outputs and chirp tag
+  one cycle later, from any state after a reset, across restarts and for any samples and memory contents, and sees
+  a copy with the start one cycle late fail. The multipliers are cut in the proof, and a simulation of both
+  releases' MACs compares every pair with each of the 61 coefficient values and 4 million random coefficients.
+- At 90 MHz the clock RMS current passed the kit's rule on three nets and the `scan_mode` net's slew passed 1 ns
+  (run r31). Release 3.0's settings lower the twin limit of the tree and add twin and repeater rules, and a scripted
+  stage after the post-route ECO gives each far load of a net over its slew limit a repeater (run r32). The changed
+  `flow/cts.tcl` gives the committed `cts.odb` of releases 1.0, 2.0 and 2.1 from their placed databases.
+- Standard-cell utilization is stated as a share of the core outside the macros (G7).
 
 Closed with releases 2.1 and 2.2:
 
@@ -393,6 +457,24 @@ Closed with release 1.1:
 
 Known weaknesses:
 
+- Release 3.0's worst setup path is the 17-bit by 6-bit multiply from a coefficient register into a partial
+  product (+0.639 ns at ss). Synthesis maps each cone to the 9,400 ps target and then recovers area up to it, and
+  the target takes no account of OCV or wires, so the multiply keeps about 9.2 ns of logic.
+- Release 3.0's clock balance at global routing added 419 cells and had not settled after its three rounds (run
+  r32), and its skew at ss is 0.514 ns against the 0.6 ns limit, closer than release 2.1's 0.463 ns. The twin limit
+  of 0.25 pF rests on an estimate that reads about 30% under the extracted load.
+- If the core reset asserts in the cycle in which release 3.0's `bb_valid` would load a sample, that sample is
+  dropped, where release 2.2 still delivered it one cycle earlier. This follows from the added stage.
+- `make fast-formal` covers functional mode only and assumes a regular clock, and it takes the equality of the
+  MAC products from the simulation beside it, since no solver decided the 17 by 18 bit multiply within minutes.
+- With read_slang, the free read data of the kit model in `tests/formal/models.sv` came out undriven until the
+  release 3.0 proof drove it with `setundef -anyseq`. The proof of the FIR word-index mutant uses the same model
+  and may see only zero read data; this was not checked.
+- Release 3.0's path report has no group of its own for the partial-sum stage; its paths are in the five worst
+  paths and the class table only when they are among the worst.
+- The reset sweep of release 3.0's bench spans a fixed 320 ns, with its step count derived from the period.
+
+
 - Release 2.0's balance moves its window start earlier until no leaf lies within 5 ps of it. The leaves lie about
   a picosecond apart, so the start moved by 75 ps at global routing (2.585 to 2.510 ns) and by 70 ps in the
   post-route ECO, and the window is that much wider than the 0.30 and 0.45 ns it is given.
@@ -462,8 +544,9 @@ Known weaknesses:
 
 `make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, `make monitor-eco` builds the same
 views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`, `make compact` builds
-them for release 2.0 under `build/sdadc_dbe_compact/`, `make spare` for release 2.1 under `build/sdadc_dbe_2v1/`
-and `make metal-eco` for release 2.2 under `build/sdadc_dbe_2v2/`. `doc/integration.rst`
+them for release 2.0 under `build/sdadc_dbe_compact/`, `make spare` for release 2.1 under `build/sdadc_dbe_2v1/`,
+`make metal-eco` for release 2.2 under `build/sdadc_dbe_2v2/` and `make fast` for release 3.0 under
+`build/sdadc_dbe_3v0/`. `doc/integration.rst`
 lists each with its path and what the chip's integrators need to know: pin positions, keep-outs, the clock
 reference of the port budgets with the pin-to-register insertion per corner, power, resets and scan. Take every
 view of one release together, since the timing models, SPEF, netlists and chain list follow the database.
