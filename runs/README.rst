@@ -361,11 +361,20 @@ record of each run that decided something sits beside this table.
      - 307,619
      - r31-release-3v0.rst
    * - r32
-     - release 3.0 with the clock rules and the slew stage, four attempts, sign-off pass (commit 8375f21)
-     - +0.639
+     - release 3.0 with the clock rules and the slew stage, six attempts, sign-off pass (commit 52e5e20)
+     - +0.637
      - 0.00
      - +0.064
      - 0
      - 0
      - 308,729
      - r32-release-3v0-closure.rst
+   * - r33
+     - release 3.0, one make from a clean clone (commit 8375f21), stopped in the slew stage on repeaters named in another order
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - r33-clean-clone-naming.rst

@@ -3,7 +3,7 @@ r32: release 3.0 closed with clock and slew rules
 ==================================================
 
 Release 3.0 built again in the project checkout after run r31, with ``make fast-signoff THREADS=8
-SIGNOFF_FLAGS=--record``, five times in a row. Each make took up the stages whose inputs had changed.
+SIGNOFF_FLAGS=--record``, six times in a row. Each make took up the stages whose inputs had changed.
 
 =======  ===================  ==================================================================================
 Attempt  Commit               Outcome
@@ -17,12 +17,14 @@ Attempt  Commit               Outcome
 4        66b2c81 (working)    the diodes moved with the loads; sign-off failed ``electrical`` with 1.283 ns at the
                               clk_core mux, behind one ``buf_8`` for three far loads
 5        8375f21              one repeater for each far load; sign-off passed
+6        52e5e20              the loads taken in name order (run r33); sign-off passed again
 =======  ===================  ==================================================================================
 
 The post-route stages of attempt 5 ran inside attempt 4's own checks: the repeater fix was saved while those checks
 ran, and the first check's make took up the stages whose inputs had changed. Attempt 4 was then stopped, and
-attempt 5 took up the final database and the views from there. The second attempt also synthesized again, because a path group had been added to the settings file while the
-first ran. The netlist came out equal, and the stages after it had already taken the new settings.
+attempt 5 took up the final database and the views from there. The second attempt also synthesized again,
+because a path group had been added to the settings file while the first ran. The netlist came out equal, and
+the stages after it had already taken the new settings.
 
 Clock tree at 90 MHz
 ====================
@@ -61,15 +63,18 @@ antenna diodes within 50 um of it:
 
 ::
 
-   eco_slew: wire4734/A of net net4574 behind eco_slew_05241 at (1400.7, 455.3) with 0 diodes
+   eco_slew: u_clk_core_mux.u_mux/S of net net4574 behind eco_slew_05241 at (750.8, 330.5) with 9 diodes
    eco_slew: u_pclk_mux.u_mux/S of net net4574 behind eco_slew_15242 at (1475.5, 643.3) with 0 diodes
-   eco_slew: u_clk_core_mux.u_mux/S of net net4574 behind eco_slew_25243 at (750.8, 330.5) with 9 diodes
+   eco_slew: wire4734/A of net net4574 behind eco_slew_25243 at (1400.7, 455.3) with 0 diodes
    eco_slew: 3 repeaters, 4 nets to route again
 
 The detailed route of the four nets ended with no violation, and the antenna repair added one diode.
 
 Result
 ======
+
+The figures are those of attempt 6, whose database the digests of release 3.0 record. Attempt 5 gave the same
+figures but for setup, +0.639 ns, and its repeaters were named in another order.
 
 ::
 
@@ -79,7 +84,7 @@ Result
 Figure                                     run r31                 this run
 =========================================  ======================  ======================
 sign-off                                   FAIL (electrical)       PASS, 30 checks
-setup at ss, func                          +0.539 ns               +0.639 ns
+setup at ss, func                          +0.539 ns               +0.637 ns
 hold at ff                                 +0.052 ns               +0.064 ns
 worst slew at ss                           1.108 ns (limit 1)      within the limit
 clk_core insertion at ss                   2.989 ns                3.093 ns

@@ -85,7 +85,7 @@ sdadc_dbe_fast,hold_slack_ns,0.064246
 sdadc_dbe_fast,max_delays_ns,11
 sdadc_dbe_fast,period_ns,11.111
 sdadc_dbe_fast,power_mw,117.592
-sdadc_dbe_fast,setup_slack_ns,0.638674
+sdadc_dbe_fast,setup_slack_ns,0.636518
 sdadc_dbe_fast,synth_cells,42018
 sdadc_dbe_fast,timed_endpoints,13667
-sdadc_dbe_fast,wire_length_um,1.43223e+06
+sdadc_dbe_fast,wire_length_um,1.43224e+06

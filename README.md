@@ -307,17 +307,17 @@ every database equals run r26's. Every target of release 2.0 holds, and so do th
 ### Release 3.0
 
 Every figure comes from run r32 (`runs/r32-release-3v0-closure.rst`), `make fast-signoff THREADS=8` in the project
-checkout at commit 8375f21, whose last stages ran there after the repeater fix. Placement figures are those of run r31, whose netlist and
-placed database are equal to run r32's.
+checkout, whose last attempt took up the post-route stages at commit 52e5e20. Placement figures are those of run
+r31, whose netlist and placed database are equal to run r32's.
 
 | target | limit | measured (run r32) | source |
 |---|---|---|---|
 | sign-off of release 3.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_fast.toml` |
 | clk_core | 11.111 ns, uncertainty 0.40 / 0.05 ns | 11.111 ns, 0.40 / 0.05 ns | `constraints/fast/func.sdc`, signoff clocks |
-| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.639 ns (func, `coefficients[0][1]` into MAC0's `product_low`) | signoff slack, `flow/path_report.tcl` |
+| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.637 ns (func, `coefficients[0][1]` into MAC0's `product_low`) | signoff slack, `flow/path_report.tcl` |
 | hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (func and shift, ff) | signoff slack |
 | placed setup slack at ss | at least +0.9 ns | +1.153 ns, no endpoint under +0.9 ns | `flow/fast/path_classes.tcl` (run r31) |
-| path groups at ss | reported | `lms_update` +2.084, `mac_accumulate` +1.773, `mac_multiply` +0.639, `frame_decode` +3.125, west inputs +2.045, west outputs +3.586, east outputs +3.088 ns | `flow/path_report.tcl` |
+| path groups at ss | reported | `lms_update` +2.084, `mac_accumulate` +1.773, `mac_multiply` +0.637, `frame_decode` +3.125, west inputs +2.045, west outputs +3.586, east outputs +3.088 ns | `flow/path_report.tcl` |
 | half-cycle macro read at ss | reported (about 1.0 ns expected) | +2.562 ns, `u_capture_buf.g_macro[0]` | `flow/path_report.tcl` |
 | crossings | `set_max_delay` at most 11.0 ns, each with its reason | 11.0 ns, 18 exceptions | signoff exceptions, crossings |
 | clk_core insertion delay at ss | at most 3.5 ns | 3.093 ns | `flow/clock_report.tcl` |
@@ -370,7 +370,7 @@ Closed with release 3.0:
   accumulate, CIC, half-band, macro, port or crossing path within 2.5 ns (design review G1, G6, G8, run r30).
 - Release 3.0's RTL keeps the LMS update and the MAC accumulators as one-cycle recurrences and adds the partial
   products in a stage of their own (G3). It placed at +1.153 ns with no endpoint under +0.9 ns (G2, run r31), and
-  signed off at +0.639 ns (run r32).
+  signed off at +0.637 ns (run r32).
 - The testbench expects ID 0x44424503 and L = 285, derives the minimum reset length (142.2 ns) and a 30-step
   reset sweep over 320 ns from the period (G4), and fails only those two checks on release 2.2's RTL. Two checks of
   release 2.2's bench that failed at the new period on release 2.2's RTL through timing alone were corrected
@@ -458,7 +458,7 @@ Closed with release 1.1:
 Known weaknesses:
 
 - Release 3.0's worst setup path is the 17-bit by 6-bit multiply from a coefficient register into a partial
-  product (+0.639 ns at ss). Synthesis maps each cone to the 9,400 ps target and then recovers area up to it, and
+  product (+0.637 ns at ss). Synthesis maps each cone to the 9,400 ps target and then recovers area up to it, and
   the target takes no account of OCV or wires, so the multiply keeps about 9.2 ns of logic.
 - Release 3.0's clock balance at global routing added 419 cells and had not settled after its three rounds (run
   r32), and its skew at ss is 0.514 ns against the 0.6 ns limit, closer than release 2.1's 0.463 ns. The twin limit
