@@ -341,16 +341,23 @@ r31, whose netlist and placed database are equal to run r32's.
 
 ## What is closed and what is open
 
-All five releases are **signed off**. Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
+All six releases are **signed off**. Release 3.0 gave SIGNOFF PASS on `signoff/sdadc_dbe_fast.toml` in run r32
+at commit 52e5e20, and every own script of release 2.1 and the field report pass on its build
+(`runs/r32-release-3v0-closure.rst`). `make digest-check` passes on all six builds, release 3.0's against run r32's
+digests. `signoff run --release` gives SIGNOFF PASS on release 3.0's configuration with 31 checks, on run r32's build at
+commit 158e4c4, and again on releases 1.0 (31 checks), 1.1 (33), 2.0 (31), 2.1 (31) and 2.2 (32), from the
+checkout of commit 66b2c81 on the builds of runs r24 and r26.
+Open: the one-command build of release 3.0 from a clean clone, `make fast-signoff`, has not yet finished at this
+commit (run r34 is running from commit 52e5e20; run r33 was stopped on the naming that commit 52e5e20 fixed).
+
+Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
 one uninterrupted `make spare-signoff metal-eco-signoff`, and gave SIGNOFF PASS on both configurations
 (`runs/r29-one-command-final.rst`). Every own script of release 2.0 and the field report pass on both builds, and
 every database of both equals the digests of run r26. Run r28 did the same from commit 2bfd2ea
 (`runs/r28-one-command-2v1-2v2.rst`). Later commits change only documents and records. Run r24 rebuilt releases
 1.0, 1.1 and 2.0 from a clean clone (`runs/r24-rebuild-1v0-1v1-2v0.rst`), equal to their committed digests in every
-database, and `make digest-check` passes on all five builds. `signoff run --release` gives SIGNOFF PASS on each
-configuration from this checkout, lock, faults and record included, with the configurations and records of commit
-a0fe87c on runs r24's and r26's builds: 31 checks for release 1.0, 33 for 1.1, 31 for 2.0, 31 for 2.1 and 32 for
-2.2. No sign-off item is open, so the repository has no `signoff/pending`. What remains open is the list of known
+database. The release runs above include lock, faults and record, and the configurations of releases 1.0 to
+2.2 and their records have not changed since commit a0fe87c. No sign-off item is open, so the repository has no `signoff/pending`. What remains open is the list of known
 weaknesses at the end of this section.
 
 Run r26, the first build of both releases, needed three fixes between its commands. Release 2.2's route stage
@@ -589,7 +596,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 11 min |
+| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 14 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
