@@ -378,3 +378,12 @@ record of each run that decided something sits beside this table.
      - not reached
      - not reached
      - r33-clean-clone-naming.rst
+   * - r34
+     - release 3.0, one make fast-signoff from a clean clone (commit 52e5e20), signed off, equal to run r32's digests
+     - +0.637
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 308,729
+     - r34-one-command-3v0.rst

@@ -39,6 +39,7 @@ Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 | 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
 | 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28 and r29 | r23, r25, r26, r28, r29 |
 | 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, made by rewiring spares on met1 to met3 of release 2.1's final database | 06cfa0e (r26, on release 2.1 of cc93b6e), rebuilt equal in r28 and r29 | r23, r26, r28, r29 |
+| 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built again from RTL in release 2.0's outline with release 2.1's spare field | 52e5e20 (r32), rebuilt equal in r34 | r30, r31, r32, r33, r34 |
 
 ### Release 1.0
 
@@ -347,8 +348,10 @@ at commit 52e5e20, and every own script of release 2.1 and the field report pass
 digests. `signoff run --release` gives SIGNOFF PASS on release 3.0's configuration with 31 checks, on run r32's build at
 commit 158e4c4, and again on releases 1.0 (31 checks), 1.1 (33), 2.0 (31), 2.1 (31) and 2.2 (32), from the
 checkout of commit 66b2c81 on the builds of runs r24 and r26.
-Open: the one-command build of release 3.0 from a clean clone, `make fast-signoff`, has not yet finished at this
-commit (run r34 is running from commit 52e5e20; run r33 was stopped on the naming that commit 52e5e20 fixed).
+Run r34 built release 3.0 in one uninterrupted `make fast-signoff` from a clean clone of commit 52e5e20, with
+SIGNOFF PASS, every own script passing, and every database equal to run r32's digests
+(`runs/r34-one-command-3v0.rst`). Run r33, the clone before it, was stopped on the repeater naming that commit
+52e5e20 fixed. Later commits change only documents and records.
 
 Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
 one uninterrupted `make spare-signoff metal-eco-signoff`, and gave SIGNOFF PASS on both configurations
@@ -365,7 +368,8 @@ failed on a spare that a held clock wire blocked (now mapped again without it, c
 on 1.036 ns of slew at the remapped spare (now mended by a spare buffer, commit 06cfa0e), and its floorplan check
 lacked release 2.1's floorplan outline in its build folder (now copied by the map stage).
 
-The figures of release 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
+The figures of release 3.0 come from run r32, whose last attempt ran at commit 52e5e20. The figures of release
+1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
 ad90d2f, those of release 2.0 from run r22 at commit 42e6d12, and those of releases 2.1 and 2.2 from run r26,
 release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e. Runs r28 and r29 reproduced both releases'
 databases bit for bit.
