@@ -228,7 +228,7 @@ Software does not need to rewrite the configuration after a core reset.
 The frame phase is set by the first chirp after a core reset, so every
 channel must see the same ``mod_chirp`` words to keep its outputs aligned.
 The latency from the west port to the east port is 284 clk_core cycles
-after every reset.
+(285 in release 3.0) after every reset.
 
 
 Scan
@@ -485,7 +485,8 @@ The chip takes either grade in the same place, with the same pins and
 keep-outs. clk_core runs at 11.111 ns, and the external delays of every
 port stay the same in ns, so the modulator and the baseband block see the
 same budgets as before. Its timing models, clock arrivals, scan chains and
-power come from its own build, and its minimum reset length is 142.2 ns.
+power come from its own build. Its minimum reset length is 142.2 ns, and its
+latency from the west port to the east port is 285 clk_core cycles.
 Its views have release 1.0's file names under ``build/sdadc_dbe_3v0``, and
 ``make fast`` builds them from a clean checkout. Take every view of release
 3.0 together, and never mix them with another release's.

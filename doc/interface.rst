@@ -200,7 +200,8 @@ Registers
 
 Registers are 32 bits wide. Bits not listed read 0 and are not stored.
 ``pstrb`` selects the bytes written in every RW register and the bytes of
-IRQ_STATUS that a write can clear.
+IRQ_STATUS that a write can clear. COMMAND takes each of its bits after
+``pstrb``, bit 8 included.
 
 =========  ============  ======  ==========  ==========================================================
 Address    Name          Access  Default     Fields
@@ -262,6 +263,7 @@ Configuration write                                A5 or A6            4 or 5
 STATUS, EVENT_COUNT, COEF_A, COEF_B                A5 or A6            4 or 5
 COMMAND, coefficient load or counter clear         A5 or A6            4 or 5
 COMMAND, capture, replay or release                A6 or A7            5 or 6
+Capture window read of a filling buffer (fails)    A6 or A7            5 or 6
 Capture window read                                A7 or A8            6 or 7
 =================================================  ==================  ===========
 
@@ -294,7 +296,8 @@ Command                     Accepted when                                    Eff
 ==========================  ===============================================  ==============================================
 Capture now                 no capture armed or filling, and a buffer free   Lowest free buffer filling, from the next
                                                                              cycle with the freeze clear
-Capture at next chirp       as above                                         As above, from the chirp's CIC sample
+Capture at next chirp       as above                                         As above, from the CIC output centred on
+                                                                             sample 1 of the chirp word
 Replay                      the buffer is full, and no buffer in replay      Buffer to replay, one sample per cycle
 Release                     the buffer is free, full or filling              Buffer to free, a filling capture is dropped
                                                                              without an event
@@ -359,8 +362,8 @@ Stability monitor
 -----------------
 
 With T = MON_CFG.threshold, R = MON_CFG.reset_length and
-H = MON_CFG.holdoff, let w be the cycle in which the word that completes a
-run of T full-scale samples is on ``mod_data``. Then:
+H = MON_CFG.holdoff, let w be the cycle in which the word whose sample
+continues a run to a length of T or more is on ``mod_data``. Then:
 
 ================================  =================================
 Effect                            Cycles
@@ -452,9 +455,11 @@ Capture and replay
 The CIC output of cycle m is the one whose newest sample is the word on
 ``mod_data`` in cycle m - 4. A capture command reaches the buffers one cycle
 after the core takes its transfer. A capture accepted there in cycle n
-shows the buffer filling and capture armed from n + 1. Its first sample is the CIC output of the first cycle
-m0 >= n + 1 in which the LMS is not frozen (and, for a capture at next
-chirp, which carries the chirp). The buffer takes the CIC outputs of cycles
+shows the buffer filling and capture armed from n + 1. Its first sample is
+the CIC output of the first cycle m0 >= n + 1 in which the LMS is not
+frozen. For a capture at next chirp it is the CIC output of the first such
+cycle w + 5, whose window is centred on sample 1 of the chirp word on
+``mod_data`` in cycle w. The buffer takes the CIC outputs of cycles
 m0 to m0 + 2047 and is full, with the capture-done event, in cycle
 m0 + 2048.
 
@@ -491,8 +496,9 @@ Tagged sample                                 w + 284
 
 A tag of the old phase that would have come after w + 3 is dropped with its
 sample. The samples between w + 12 and the tagged sample are the filters'
-response to a stream that starts at the restart. In release 3.0 every
-``bb_valid`` cycle of this table is one cycle later (section Release 3.0).
+response to the CIC outputs from cycle w + 3 on, every earlier output
+counted as 0. In release 3.0 every ``bb_valid`` cycle of this table is one
+cycle later (section Release 3.0).
 
 
 Resets
@@ -501,9 +507,13 @@ Resets
 While ``rst_core_n`` is low, and for two to three clk_core cycles after it
 rises, the west input is ignored, ``mod_reset`` is 1, the trims are 512,
 ``mod_tone`` is 0 and ``bb_valid`` is 0. The pclk registers keep their
-values. While ``presetn`` is low, and for two pclk cycles after it rises,
-the register file holds its defaults and ``pready``, ``pslverr`` and
-``irq`` are 0. An APB access in flight when ``presetn`` falls is dropped.
+values. From the third pclk edge after ``presetn`` falls (the fourth when
+the fall is close to an edge) until two pclk cycles after it rises, the
+register file holds its defaults and ``pready``, ``pslverr`` and ``irq``
+are 0. An access decoded before that edge may complete, and its transfer is
+in flight when the reset acts. A master that is not reset by ``presetn``
+must start no access between the fall and that edge, and an access that it
+holds through the reset is decoded again when the reset ends.
 
 The minimum length of each reset is given in *sdadc_dbe specification*,
 section Resets.
@@ -524,8 +534,10 @@ First word taken from ``mod_data``                           the word on the pin
 First ``bb_valid``, value 0 and no tag, on the reset phase   r0 + 11, then every 16
 ===========================================================  =============================
 
-The first chirp after the reset restarts the frame as described under East
-port, without a re-phase event, and sets STATUS.frame_locked. In release 3.0
+The east samples after a core reset are the chain's response to the words
+from cycle r0 on, every earlier word counted as 0. The first chirp after the
+reset restarts the frame as described under East port, without a re-phase
+event, and sets STATUS.frame_locked. In release 3.0
 the first ``bb_valid`` is in r0 + 12 (section Release 3.0).
 
 Resend
@@ -563,8 +575,11 @@ one outcome, given here. The order is free only where the table says so.
        in every other cycle, and an APB read waits for a cycle without a
        replay read, so it is delayed by at most one cycle. A read of a free
        buffer returns its old contents without error, and a word never
-       written since power-up reads an undefined value. A capture never takes
-       a buffer in replay or being read.
+       written since power-up reads an undefined value. A capture cut short
+       by a monitor event, a release or a core reset leaves its last sample
+       unwritten when that sample starts a word, and that word keeps its
+       older contents. A capture never takes a buffer in replay or being
+       read.
    * - Two captures
      - A capture command while another capture is armed or filling, or
        with no free buffer, fails.
@@ -573,9 +588,11 @@ one outcome, given here. The order is free only where the table says so.
    * - Command during a core reset
      - Completes in A2 with ``pslverr`` and does nothing.
    * - Access during an APB reset
-     - Not decoded while the register file is in reset, and ``pready``
-       stays 0. If the master still holds ``psel`` and ``penable`` when the
-       reset ends, the access is decoded then.
+     - Decoded until the reset acts (section Resets), and not decoded from
+       then until the reset ends, with ``pready`` at 0. If the master still
+       holds ``psel`` and ``penable`` when the reset ends, the access is
+       decoded then, a second time if it was decoded before the reset
+       acted.
    * - Misaligned chirp start
      - The frame restarts on the new chirp, the half-band histories are
        cleared, the FIR fill counter restarts and IRQ_STATUS bit 3 is set.
@@ -621,8 +638,9 @@ one outcome, given here. The order is free only where the table says so.
        needs the core then waits for the resend.
    * - Transfer in flight at an APB reset
      - Performed once with the data that software wrote, if the core has
-       already taken the request, and not at all otherwise. The defaults
-       are then resent.
+       already taken the request, and not at all otherwise. This includes
+       the transfer of an access decoded after ``presetn`` falls and before
+       the reset acts. The defaults are then resent.
    * - Transfer in flight at a core reset
      - Completes with ``pslverr``. A configuration write keeps its pclk
        copy and reaches the core in the resend. A command or read is not
