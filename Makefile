@@ -161,15 +161,15 @@ spare-%: eco-source
 # Release 1.1 ECO
 include eco/eco.mk
 
-# Release 2.2 metal-only ECO
+# Release 2.2
 # The path is the checkout's, because release 1.1's patched tree runs this Makefile and links only the files of eco/.
 include $(dir $(abspath $(firstword $(MAKEFILE_LIST))))eco/metal/metal.mk
 
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
-.PHONY: test model-test function-test eco-test early
-test: model-test function-test eco-test metal-test fast-test ci-flow early
+.PHONY: test model-test function-test eco-test early ci-releases
+test: model-test function-test eco-test metal-test fast-test ci-releases
 
 # Reference model and filter design
 model-test:
@@ -186,8 +186,19 @@ eco-test: eco-source
 	signoff run signoff/$(DESIGN)-1v1.toml --only design,bench,coverage,mutants --out build/signoff/eco_function
 
 # Constraints and taps of the stitched, globally placed design
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD)/scan.odb
-	$(SIGNOFF) --early $(BUILD)/scan.odb --out build/signoff/early
+	signoff run $(EARLY_CONFIG) --early $(BUILD)/scan.odb --out build/signoff/early/$(BUILD_NAME)
+
+# Short flow, its checks and the early sign-off of the releases offered for use
+# Both releases run side by side, each in its own build folder.
+ci-releases: metal-source fast-source
+	$(MAKE) --no-print-directory -j2 ci-release-2v2 ci-release-3v0
+.PHONY: ci-release-2v2 ci-release-3v0
+ci-release-2v2:
+	$(METAL_MAKE) ci-flow early
+ci-release-3v0:
+	$(FAST) ci-flow early
 
 # Prove that a FIR word-index reset value of 8 changes no FIR output, and see the unchanged copy fail
 FORMAL := build/formal
@@ -267,14 +278,13 @@ spare-signoff: spare
 RELEASE_FILES := synth.v place.odb cts.odb grt.odb route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
 ECO_FILES := synth.v eco_patch.odb eco_scan.odb eco_route.odb eco_repair.odb eco_close1.odb eco.odb final.odb \
   final.def handoff/$(DESIGN).v
-METAL_FILES := synth.v eco_map.odb eco_route.odb eco.odb final.odb final.def handoff/$(DESIGN).v
 DIGEST_RELEASES := 1.0:build/$(DESIGN):RELEASE_FILES 1.1:build/$(DESIGN)_1v1/work/$(DESIGN):ECO_FILES \
-  2.0:build/$(DESIGN)_compact:RELEASE_FILES 2.1:build/$(DESIGN)_2v1:RELEASE_FILES 2.2:build/$(DESIGN)_2v2:METAL_FILES \
+  2.0:build/$(DESIGN)_compact:RELEASE_FILES 2.1:build/$(DESIGN)_2v1:RELEASE_FILES 2.2:build/$(DESIGN)_2v2:RELEASE_FILES \
   3.0:build/$(DESIGN)_3v0:RELEASE_FILES
 digest-check:
 	@status=0; for entry in $(DIGEST_RELEASES); do \
 	  IFS=: read release folder files <<< "$$entry"; \
-	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; METAL_FILES) list="$(METAL_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
 	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) || status=1; \
 	done; exit $$status
 RELEASES ?= 1.0 1.1 2.0 2.1 2.2 3.0
@@ -282,7 +292,7 @@ digest-record:
 	@test -n "$(RUN)" || { echo "digest-record: give RUN=rNN"; exit 1; }
 	@for entry in $(foreach release,$(RELEASES),$(filter $(release):%,$(DIGEST_RELEASES))); do \
 	  IFS=: read release folder files <<< "$$entry"; \
-	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; METAL_FILES) list="$(METAL_FILES)";; *) list="$(ECO_FILES)";; esac; \
+	  case $$files in RELEASE_FILES) list="$(RELEASE_FILES)";; *) list="$(ECO_FILES)";; esac; \
 	  python3 flow/digests.py --release $$release --build $$folder --files $$list --threads $(THREADS) --record $(RUN) \
 	    || exit 1; \
 	done
