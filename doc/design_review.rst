@@ -86,10 +86,13 @@ or sign-off check that covers it.
      - medium
      - A monitor event sets a clk_core flag that reaches pclk only when
        software reads status, so an interrupt-driven driver never sees it.
-     - Each core event crosses as a toggle into a sticky pclk bit, cleared
-       by writing 1. ``irq`` is the OR of the enabled bits.
+     - Each kind of core event steps a Gray code of three toggles into a
+       sticky pclk bit, cleared by writing 1. ``irq`` is the OR of the
+       enabled bits.
      - Bench run ``monitor``, in which a monitor event, a capture done and
-       a re-phase each raise ``irq`` without a status read
+       a re-phase each raise ``irq`` without a status read, and run
+       ``event_pairs`` (releases 2.2 and 3.0), in which two events of one
+       kind closer than a pclk period raise it
    * - R7
      - medium
      - With both buffers full, a third capture never starts or overwrites

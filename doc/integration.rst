@@ -445,11 +445,10 @@ its own build.
 Release 2.2
 ===========
 
-Release 2.2 changes the function of release 2.1 by rewiring spare cells on
-the lower metal layers of release 2.1's final database. Its cells, pins,
-outline and supply straps are release 2.1's, so its tables differ from
-release 1.0's as release 2.1's do, and its timing models, clock arrivals
-and power come from its own build.
+Release 2.2 is built from RTL in release 2.1's outline, pins, supply straps
+and spare field, so its tables differ from release 1.0's as release 2.1's
+do. Its cells, timing models, clock arrivals, scan chains and power come
+from its own build.
 
 .. include:: integration_figures_2v2.inc
    :start-after: .. pins-start
@@ -527,13 +526,13 @@ builds of run r26. Each was read with the report of its
 release's ``signoff run --release`` on that build.
 
 ``make signoff``, ``make compact-signoff``, ``make spare-signoff``,
-``make metal-eco-signoff`` and ``make fast-signoff`` run the model check, so after the release run
+``make release-2v2-signoff`` and ``make fast-signoff`` run the model check, so after the release run
 you renew the tables of each release with::
 
    make integration-figures RUN=rNN
    make compact-integration-figures RUN=rNN
    make spare-integration-figures RUN=rNN
-   make metal-integration-figures RUN=rNN
+   make release-2v2-integration-figures RUN=rNN
    make fast-integration-figures RUN=rNN
 
 The target reads the build's hand-off views, scan chain list and final

@@ -94,8 +94,7 @@ Pin positions of release 2.0
 
 Release 2.0 has release 1.0's ports on the same edges and layers, in the
 same order along each edge, in a die of 2039.64 x 1272.96 um. Releases
-2.1, 2.2 and 3.0 keep release 2.0's outline and every pin position below,
-and sign-off's frozen check holds release 2.2's pins to release 2.1's.
+2.1, 2.2 and 3.0 keep release 2.0's outline and every pin position below.
 Release 1.0's positions are given in *sdadc_dbe integration*, section
 Placement. Each position below is the centre of a pin along its edge,
 measured from the lower left corner of the die (y on the west and east
@@ -335,7 +334,8 @@ Interrupts
 Each core event sets its IRQ_STATUS bit, which stays set until software
 writes 1 to it. An event and a clearing write in the same pclk cycle leave
 the bit set. A core event sets its bit at most 3 Tp + Tc after the core
-cycle in which it occurs, or 4 Tp when a synchronizer resolves late.
+cycle in which it occurs, or 4 Tp when a synchronizer resolves late,
+however closely events of one kind follow each other.
 ``irq`` is registered and follows IRQ_STATUS & IRQ_ENABLE one pclk cycle
 later.
 

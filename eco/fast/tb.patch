@@ -49,7 +49,7 @@
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
      if (random_state == 0)
        random_state = 32'h1234_5678;
-@@ -915,6 +922,15 @@
+@@ -916,6 +923,15 @@
      if (t < 4 || cycle_start_ns[(t - 4) % 64] <= apb_decode_ns)
        return step;
      next_step = int'(merge(shadow_lms_step, apb_request_data, apb_request_strobe, ADDR_LMS_STEP));
@@ -65,7 +65,7 @@
      for (int k = 0; k < 4; k++)
        if (trim_now[k] != trim_previous[k]) begin
          int distance;
-@@ -1672,7 +1688,7 @@
+@@ -1677,7 +1693,7 @@
      load_vectors(name);
      if (!vectors_loaded)
        return;
@@ -74,7 +74,7 @@
      wait_resend();
      core_wait(20);
      observed_data.delete();
-@@ -1925,7 +1941,7 @@
+@@ -1930,7 +1946,7 @@
      west_constant = vector_in[0][31:0];
      west_mode = WEST_CONSTANT;
      core_wait(10);
@@ -83,7 +83,7 @@
      observed_data.delete();
      observed_chirp.delete();
      observed_cycle.delete();
-@@ -2007,7 +2023,7 @@
+@@ -2012,7 +2028,7 @@
      // Core reset alone in mid-traffic, a config write in the first pclk cycle after it
      $display("[%0d] phase: core reset alone, config write in the first cycle after", cycle);
      lms_expect_active = 1'b0;
@@ -92,7 +92,7 @@
      written = 32'd28;
      apb_access(1'b1, ADDR_TONE, written, 4'hF, data, error, completed);
      if (!completed)
-@@ -2027,7 +2043,7 @@
+@@ -2032,7 +2048,7 @@
      $display("[%0d] phase: core reset alone, core read in the first cycle after", cycle);
      lms_expect_active = 1'b0;
      apb_write(ADDR_CTRL, 32'h2);
@@ -101,7 +101,7 @@
      apb_access(1'b0, ADDR_COEF_A, 32'h0, 4'h0, data, error, completed);
      if (completed && !error && data !== 32'h0200_0200)
        fail($sformatf("COEF_A read in the first cycle after core reset gives 0x%08h", data));
-@@ -2043,7 +2059,7 @@
+@@ -2048,7 +2064,7 @@
      $display("[%0d] phase: APB reset alone, ID read in the first cycle after", cycle);
      lms_expect_active = 1'b0;
      tone_expect_half = 0;
@@ -110,7 +110,7 @@
      apb_check(ADDR_ID, ID_VALUE);
      apb_check(ADDR_IRQ_STATUS, 32'h0);
      if (irq !== 1'b0)
-@@ -2060,7 +2076,7 @@
+@@ -2065,7 +2081,7 @@
  
      // APB reset alone, config write in the first cycle after
      $display("[%0d] phase: APB reset alone, config write in the first cycle after", cycle);
@@ -119,7 +119,7 @@
      apb_write(ADDR_LMS_STEP, 32'h5);
      apb_check(ADDR_LMS_STEP, 32'h5);
      wait_resend();
-@@ -2069,7 +2085,7 @@
+@@ -2074,7 +2090,7 @@
      for (int round = 0; round < 3; round++) begin
        $display("[%0d] phase: both resets together from a random state, round %0d", cycle, round);
        random_start_state();
@@ -128,7 +128,7 @@
        wait_resend();
        check_config_readback("after both resets");
        check_coef_registers(10'd512, 10'd512, 10'd512, 10'd512);
-@@ -2080,12 +2096,12 @@
+@@ -2085,12 +2101,12 @@
      for (int round = 0; round < 2; round++) begin
        $display("[%0d] phase: each reset alone from a random state, round %0d", cycle, round);
        random_start_state();
@@ -143,7 +143,7 @@
        wait_resend();
        check_config_readback("after APB reset from random state");
        traffic_with_chirps("after APB reset from random state");
-@@ -2100,7 +2116,7 @@
+@@ -2105,7 +2121,7 @@
        random_start_state();
        core_reset_assert();
        apb_reset_assert();
@@ -152,7 +152,7 @@
        if (order == 0) begin
          apb_reset_release();
          #(gap);
-@@ -2126,7 +2142,7 @@
+@@ -2131,7 +2147,7 @@
      apb_write(ADDR_CTRL, 32'h7);
      core_reset_assert();
      apb_reset_assert();
@@ -161,7 +161,7 @@
      core_reset_release();
      core_wait(8);
      for (int i = 0; i < 100; i++) begin
-@@ -2161,7 +2177,7 @@
+@@ -2166,7 +2182,7 @@
      burst_word = 32'h8787_8787;
      burst_words = 12;
      core_wait(8);
@@ -170,7 +170,7 @@
      burst_words = 0;
      wait_resend();
      apb_check(ADDR_CTRL, 32'hC);
-@@ -2175,7 +2191,7 @@
+@@ -2180,7 +2196,7 @@
      burst_word = 32'h8787_8787;
      burst_words = 12;
      core_wait(8);
@@ -179,7 +179,7 @@
      burst_words = 0;
      wait_resend();
      check_config_readback("after an APB reset in an any-sign run");
-@@ -2210,7 +2226,7 @@
+@@ -2215,7 +2231,7 @@
        begin
          @(posedge pclk);
          #(delay_ns);
@@ -188,7 +188,7 @@
        end
      join
    endtask
-@@ -2221,18 +2237,18 @@
+@@ -2226,18 +2242,18 @@
      bit completed;
      int performed;
      int not_performed;
@@ -210,7 +210,7 @@
        real delay_ns;
        delay_ns = real'(step) * core_period_ns + real'(random_range(0, 999)) / 1000.0;
        coef_load(10'd101, 10'd202, 10'd303, 10'd404);
-@@ -2263,7 +2279,7 @@
+@@ -2268,7 +2284,7 @@
  
      // Core reset over a config write
      $display("[%0d] phase: core reset over a config write", cycle);
@@ -219,7 +219,7 @@
        real delay_ns;
        logic [31:0] value;
        delay_ns = real'(step) * core_period_ns + real'(random_range(0, 999)) / 1000.0;
-@@ -2289,7 +2305,7 @@
+@@ -2294,7 +2310,7 @@
  
      // APB reset over a config write
      $display("[%0d] phase: APB reset over a config write", cycle);
@@ -228,7 +228,7 @@
        real delay_ns;
        delay_ns = real'(step) * core_period_ns + real'(random_range(0, 999)) / 1000.0;
        coef_load(10'd1, 10'd2, 10'd3, 10'd4);
-@@ -2312,7 +2328,7 @@
+@@ -2317,7 +2333,7 @@
      $display("[%0d] phase: core reset over a core read", cycle);
      performed = 0;
      not_performed = 0;
@@ -237,7 +237,7 @@
        real delay_ns;
        delay_ns = real'(step) * core_period_ns + real'(random_range(0, 999)) / 1000.0;
        coef_load(10'd321, 10'd654, 10'd987, 10'd123);
-@@ -2332,7 +2348,7 @@
+@@ -2337,7 +2353,7 @@
  
      // APB reset over a core read, then reads must return their own data
      $display("[%0d] phase: APB reset over a core read", cycle);
@@ -246,7 +246,7 @@
        real delay_ns;
        delay_ns = real'(step) * core_period_ns + real'(random_range(0, 999)) / 1000.0;
        coef_load(10'd111, 10'd222, 10'd333, 10'd444);
-@@ -2633,7 +2649,7 @@
+@@ -2638,7 +2654,7 @@
      apb_write(ADDR_CTRL, 32'h7);
      for (int round = 0; round < 2; round++) begin
        lms_expect_active = 1'b0;
@@ -255,7 +255,7 @@
        if (round == 1) begin
          // The APB reset sent defaults, so program the same again
          wait_resend();
-@@ -2642,7 +2658,7 @@
+@@ -2647,7 +2663,7 @@
          apb_write(ADDR_LMS_STEP, 32'd6);
          apb_write(ADDR_MON_CFG, {16'd50, 8'd6, 8'd40});
          apb_write(ADDR_CTRL, 32'h7);
@@ -264,7 +264,7 @@
        end
        // Runs of 24 full-scale samples, under MON_CFG's threshold but over the default
        west_mode = WEST_CONSTANT;
-@@ -2790,7 +2806,7 @@
+@@ -2795,7 +2811,7 @@
        events_at_one();
        pclk_wait(random_range(0, 20));
        #(real'(random_range(0, 39)));
@@ -273,7 +273,7 @@
        wait_resend();
        pclk_wait(10);
        apb_check(ADDR_IRQ_STATUS, 32'h0);
-@@ -2801,7 +2817,7 @@
+@@ -2806,7 +2822,7 @@
  
      $display("[%0d] phase: no false events after an APB reset alone", cycle);
      events_at_one();
@@ -282,7 +282,7 @@
      wait_resend();
      pclk_wait(10);
      apb_check(ADDR_IRQ_STATUS, 32'h0);
-@@ -2826,7 +2842,7 @@
+@@ -2831,7 +2847,7 @@
      chirp_period = 0;
      pclk_wait(random_range(0, 20));
      #(real'(random_range(0, 39)));
@@ -291,7 +291,7 @@
      release_cycle = cycle;
      chirp_quiet_until = cycle;
      chirp_at = release_cycle + 3;
-@@ -2855,7 +2871,7 @@
+@@ -2860,7 +2876,7 @@
  
    // From a core reset, raise each core event exactly once, so that every event toggle is left at 1
    task automatic events_at_one();
@@ -300,7 +300,7 @@
      wait_resend();
      apb_write(ADDR_IRQ_ENABLE, 32'hF);
      apb_write(ADDR_MON_CFG, {16'd10, 8'd4, 8'd8});
-@@ -3507,6 +3523,10 @@
+@@ -3512,6 +3528,10 @@
        fail("mod_reset still high after scan mode");
      #(24.0);
  
@@ -311,7 +311,7 @@
      // Each capture pulse stepped the generator, and scan_mode did not restart it
      tone_model_origin = origin - scan_pulses;
      tone_model_known = 1'b1;
-@@ -3561,7 +3581,7 @@
+@@ -3566,7 +3586,7 @@
        while (mod_tone !== level || tone_history[(cycle - 1) % HISTORY] == level)
          @(negedge clk_core);
        #(real'(random_range(0, 12)));
@@ -320,7 +320,7 @@
        check_core_reset_edge(level);
        wait_resend();
        apb_check(ADDR_ID, ID_VALUE);
-@@ -3570,7 +3590,7 @@
+@@ -3575,7 +3595,7 @@
      end
  
      $display("[%0d] phase: APB reset alone with the tone running", cycle);
@@ -329,7 +329,7 @@
      apb_check(ADDR_ID, ID_VALUE);
      wait_resend();
      core_wait(20);
-@@ -3581,7 +3601,7 @@
+@@ -3586,7 +3606,7 @@
      wait_tagged("after an APB reset with the tone running");
  
      $display("[%0d] phase: both resets with the tone running", cycle);
@@ -338,7 +338,7 @@
      wait_resend();
      apb_check(ADDR_ID, ID_VALUE);
      program_tone_gate(3);
-@@ -3712,7 +3732,7 @@
+@@ -4153,7 +4173,7 @@
      monitor_model_on = 1'b0;
      tone_model_on = 1'b0;
      core_wait(4);
@@ -347,7 +347,7 @@
      wait_resend();
    endtask
  
-@@ -3744,6 +3764,8 @@
+@@ -4187,6 +4207,8 @@
      shadow_defaults();
      $display("[0] run %s, seed %0d, clk_core %0.3f ns, pclk phase %0.3f ns", test_name, seed, core_period_ns,
               pclk_phase_ns);

@@ -4,7 +4,7 @@ METAL_NAME := $(DESIGN)_2v2
 METAL := build/$(METAL_NAME)
 METAL_TREE := $(METAL)/project
 METAL_PATCHES := $(ECO_PATCHES) eco/metal/rtl.patch eco/metal/model.patch eco/metal/tb.patch \
-  eco/fixes/rtl.patch
+  eco/fixes/rtl.patch eco/fixes/model.patch eco/fixes/tb.patch
 
 .PHONY: metal-source metal-test
 

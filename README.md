@@ -120,24 +120,25 @@ tied (design review M1, M5). `flow/spare/field_report.py` checks the field on th
 
 ### Release 2.2
 
-Release 2.2 changes the function of release 2.1 by rewiring spares only. `mod_tone` is 0 while `mod_reset` is high
-and in the cycle after it falls, the tone generator restarts at phase 0 in every cycle of a modulator reset, as
-after a change of TONE, and ID reads 0x44424502 (specification, Function of release 2.2; design review M3, M4).
-The RTL, model and bench patches are `eco/metal/*.patch`, applied on top of release 1.1's in a copy of their own
-by `make metal-source`. The ECO starts from release 2.1's final database in `build/sdadc_dbe_2v2`:
+Release 2.2 is release 2.1's function with the tone held at a modulator reset and ID 0x44424502. `mod_tone` is 0
+while `mod_reset` is high and in the cycle after it falls, and the tone generator restarts at phase 0 in every
+cycle of a modulator reset, as after a change of TONE (specification, Function of release 2.2; design review M3,
+M4). It also carries two fixes, which release 3.0 takes too:
 
-| stage | script | what it does |
-|---|---|---|
-| synthesis | `flow/synth.tcl` | resynthesizes the patched copy with release 2.1's settings |
-| map | `eco/metal/map_spares.py` | finds the changed sinks by release 1.1's netlist difference, rectifies each with spare gates on existing nets, each proved by z3, maps them onto the nearest free spares within 150 um, and ties off any gate left without a load |
-| route | `eco/metal/route.tcl`, `eco/metal/splice.py` | routes the changed nets on met1 to met3 in a scratch session from the DEF with every other net held as special wiring, and splices the wiring into the database (design review M2) |
-| timing | `eco/metal/timing.tcl`, `eco/metal/hold_spares.py` | times both modes at ss, tt and ff, one session each, puts a spare buffer beside the driver of a rewired net over its slew or capacitance limit and a spare delay cell in front of any hold miss, and routes again |
-| final | `flow/finish.tcl` | final database and netlists; the fill of release 2.1 leaves no site to fill |
-| compare | `eco/metal/compare_layers.py` | via3, met4, via4 and met5 against release 2.1 |
+| fix | rule it meets |
+|---|---|
+| each kind of core event steps a Gray code of three toggles, each through its own synchronizer, and any change of the code sets the IRQ_STATUS bit | every core event sets its bit within 3 Tp + Tc, or 4 Tp on a late synchronizer, however closely events of one kind follow each other (interface, Interrupts) |
+| the reference phases keep stepping after CTRL.tone_enable falls, so each reference carries the old tone for D_k more cycles, and a capture whose first sample falls in that tail saves it for its replay | r_k(n) is the `mod_tone` pin in cycle n + 1 - D_k, and only a restart counts the earlier tone as 0 (specification, Tone generator) |
 
-`signoff/sdadc_dbe_compact-2v2.toml` signs release 2.2 off with a [frozen] table that keeps release 2.1's base
-layers, pins, pin order, outline and clock tree, and via3, met4, via4 and met5, with 0 cells added, moved, removed or
-resized as goals.
+Release 2.2 is built from RTL in release 2.1's outline, pins, power grid and spare field, with release 2.1's flow
+and settings. `make metal-source` applies release 1.1's patches, release 2.2's of `eco/metal/` and the fixes of
+`eco/fixes/` (RTL, model and testbench) to a copy in `build/sdadc_dbe_2v2/project`, and `make release-2v2` builds
+it under `flow/respin/settings.tcl`, which names only the build folder and the RTL, in `build/sdadc_dbe_2v2`.
+`signoff/sdadc_dbe_compact-2v2.toml` signs it off with release 2.0's locked limits.
+
+Up to commit 32e7d74, release 2.2 was a metal-only ECO on release 2.1's final database, and that layout keeps both
+faults. The ECO's scripts stay in `eco/metal/`, with their make rules in `eco/metal/metal_eco.mk`, outside the
+build and CI. They run at commit 32e7d74 (`make metal-eco-signoff`).
 
 ### Release 3.0
 
@@ -146,7 +147,7 @@ Release 3.0 is the 90 MHz grade of release 2.2, for a receiver whose modulators 
 outline, pins and power grid, with release 2.1's spare field, so the compact chip takes either grade in the same
 place (specification, Speed grade of release 3.0; design review G1 to G8). The port budgets keep their figures in
 ns, so the logic of a cycle shrinks from about 11 to about 9.5 ns. `make fast-source` applies the design, RTL,
-model and testbench patches of `eco/fast/` on top of release 2.2's in a copy of their own, and the flow runs under
+model and testbench patches of `eco/fast/` on top of release 2.2's and its fixes in a copy of their own, and the flow runs under
 `flow/fast/settings.tcl` (synthesis delay target 9,400 ps, and clock tree rules for the RMS current at 90 MHz) with
 the constraints of `constraints/fast/` in `build/sdadc_dbe_3v0`.
 
@@ -556,7 +557,7 @@ Known weaknesses:
 `make handoff` builds every view of release 1.0 under `build/sdadc_dbe/`, `make monitor-eco` builds the same
 views of release 1.1, with the same names, under `build/sdadc_dbe_1v1/work/sdadc_dbe/`, `make compact` builds
 them for release 2.0 under `build/sdadc_dbe_compact/`, `make spare` for release 2.1 under `build/sdadc_dbe_2v1/`,
-`make metal-eco` for release 2.2 under `build/sdadc_dbe_2v2/` and `make fast` for release 3.0 under
+`make release-2v2` for release 2.2 under `build/sdadc_dbe_2v2/` and `make fast` for release 3.0 under
 `build/sdadc_dbe_3v0/`. `doc/integration.rst`
 lists each with its path and what the chip's integrators need to know: pin positions, keep-outs, the clock
 reference of the port budgets with the pin-to-register insertion per corner, power, resets and scan. Take every
@@ -585,7 +586,9 @@ view of one release together, since the timing models, SPEF, netlists and chain 
 | `flow/spare/` | release 2.1: its settings, the spare field, its check after legalization and the field report |
 | `signoff/` | sign-off configurations of the six releases, their shared settings and locked limits, and the list of open items (`pending`) while any is open |
 | `eco/` | release 1.1: RTL, model and testbench patches, ECO stage scripts and the generated frozen table |
-| `eco/metal/` | release 2.2: RTL, model and testbench patches on top of release 1.1's, its settings, and the scripts of the metal-only ECO |
+| `eco/metal/` | release 2.2: RTL, model and testbench patches on top of release 1.1's, and the make rules of its patched copy and its build; the metal-only ECO's settings, scripts and make rules (`metal_eco.mk`), which the build no longer uses |
+| `eco/fixes/` | releases 2.2 and 3.0: the fixes of the event crossing and the tone references, as RTL, model and testbench patches on top of release 2.2's |
+| `flow/respin/` | release 2.2: its settings, release 2.1's with its own build folder and RTL |
 | `eco/fast/`, `flow/fast/`, `constraints/fast/` | release 3.0: design, RTL, model and testbench patches on top of release 2.2's, make targets, settings, path classes, the slew repeater stage, and its constraints |
 | `doc/` | specification, interface, review table, integration notes and skew schedule |
 | `runs/` | table of runs, run records, layout pictures, release digests (`digests.tsv`, generated by `flow/digests.py`) |
@@ -610,9 +613,8 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 | `make compact-signoff` | `make compact` from a clean checkout, then `signoff run signoff/sdadc_dbe_compact.toml` and every own script of release 1.0 on release 2.0's build, with release 2.0's floorplan check; fails on any miss | about 1 h 10 min |
 | `make spare` | release 2.1: the patched copy of release 1.1, then synthesis through the hand-off views under `flow/spare/settings.tcl` in `build/sdadc_dbe_2v1`, with the spare field laid after global placement; `make spare-STAGE` runs one stage or view | about 45 min |
 | `make spare-signoff` | `make spare`, then `signoff run signoff/sdadc_dbe_compact-2v1.toml`, every own script of release 2.0 and the field report on release 2.1's build; fails on any miss | about 1 h 05 min |
-| `make metal-eco` | release 2.2: `make spare`, the patched copy (`make metal-source`), its synthesis, the map, route and timing stages on release 2.1's final database, the final database, hand-off views, layer comparison and the picture of the used spares in `build/sdadc_dbe_2v2` | about 35 min after `make spare` |
-| `make metal-eco-signoff` | `make metal-eco`, then `signoff run signoff/sdadc_dbe_compact-2v2.toml`, every own script of release 2.0 and the field report on release 2.2's build; fails on any miss | about 1 h after `make spare` |
-| `make spare-signoff metal-eco-signoff` | both releases and their sign-off from a clean checkout, in one command | about 2 h 10 min |
+| `make release-2v2` | release 2.2: the patched copy (`make metal-source`), then synthesis through the hand-off views under `flow/respin/settings.tcl` in `build/sdadc_dbe_2v2`, with release 2.1's floorplan and spare field; `make release-2v2-STAGE` runs one stage or view | about 55 min |
+| `make release-2v2-signoff` | `make release-2v2`, then `signoff run signoff/sdadc_dbe_compact-2v2.toml`, every own script of release 2.0 and the field report on release 2.2's build; fails on any miss | about 1 h 20 min |
 | `make fast` | release 3.0: the patched copy of release 2.2 with release 3.0's patches (`make fast-source`), then synthesis through the hand-off views at 11.111 ns under `flow/fast/settings.tcl` and `constraints/fast/` in `build/sdadc_dbe_3v0`, with release 2.1's floorplan and spare field and the slew repeater stage after the post-route ECO; `make fast-STAGE` runs one stage or view | about 55 min |
 | `make fast-signoff` | `make fast`, then `signoff run signoff/sdadc_dbe_fast.toml`, every own script of release 2.1 and the field report on release 3.0's build; fails on any miss | about 1 h 20 min |
 | `make fast-trial` | release 3.0 through placement, then its endpoints at ss sorted by path class (`flow/fast/path_classes.tcl`) | about 12 min |
