@@ -28,7 +28,7 @@ FAST := $(MAKE) --no-print-directory SETTINGS=flow/fast/settings.tcl \
   SETTINGS_BASE="flow/compact/settings.tcl flow/spare/settings.tcl" BUILD_NAME=$(FAST_NAME) RTL_DIR=$(FAST_TREE)/rtl \
   SDC_DIR=constraints/fast FLOORPLAN_CHECK=flow/compact/check_floorplan.py \
   GLOBAL_PLACE_HOOK="flow/compact/read_registers.py flow/spare/spares.py" PLACE_HOOK=flow/spare/fix_spares.py \
-  ECO_HOOK=flow/fast/eco_slew.tcl CHECK_WORK=$(FAST_BUILD)/checks RESET_SIM_FLAGS="--core-period-ns 11.111" \
+  ECO_HOOK="flow/fast/eco_skew.tcl flow/fast/eco_slew.tcl" CHECK_WORK=$(FAST_BUILD)/checks RESET_SIM_FLAGS="--core-period-ns 11.111" \
   EARLY_CONFIG=signoff/$(DESIGN)_fast.toml
 fast: fast-source
 	$(FAST) handoff

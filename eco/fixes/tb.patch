@@ -19,7 +19,7 @@
      if (chirp_request || cycle == chirp_at) begin
        chirp = 1'b1;
        chirp_request = 1'b0;
-@@ -3690,6 +3695,442 @@
+@@ -3690,6 +3695,650 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -178,6 +178,69 @@
 +    sweep_pairs(PAIR_REPHASE, 3, 16);
 +    sweep_pairs(PAIR_REPHASE, 2, 16);
 +    sweep_pairs(PAIR_REPHASE, 1, 8);
++
++    single_events(4);
++  endtask
++
++  // Wait for IRQ_STATUS to show a set of bits, expect exactly those, then clear them
++  task automatic expect_irq_bits(input logic [3:0] bits, input int pclk_cycles, input string what);
++    logic [31:0] data;
++    int          waited;
++    waited = 0;
++    apb_read(ADDR_IRQ_STATUS, data);
++    while ((data[3:0] & bits) != bits && waited < pclk_cycles) begin
++      pclk_wait(4);
++      waited += 6;
++      apb_read(ADDR_IRQ_STATUS, data);
++    end
++
++    // Read again, so that a bit that comes late is counted too
++    pclk_wait(6);
++    apb_read(ADDR_IRQ_STATUS, data);
++    if (data[3:0] !== bits)
++      fail($sformatf("%s: IRQ_STATUS reads 0x%0h, expected 0x%0h", what, data[3:0], bits));
++    else
++      $display("[%0d] %s: IRQ_STATUS reads 0x%0h", cycle, what, data[3:0]);
++    apb_write(ADDR_IRQ_STATUS, 32'hF);
++    apb_check(ADDR_IRQ_STATUS, 32'h0);
++  endtask
++
++  // Raise single events of every kind, each checked and cleared on its own
++  // Each kind crosses to pclk as a three-bit Gray code whose middle and upper bits change only at every second and
++  // fourth event, so four events of a kind are needed to see a change on each of its synchronizers.
++  task automatic single_events(input int rounds);
++    $display("[%0d] phase: %0d single events of every kind, each with its IRQ_STATUS bit", cycle, rounds);
++    west_mode = WEST_SMALL;
++    apb_write(ADDR_IRQ_ENABLE, 32'h0);
++    apb_write(ADDR_IRQ_STATUS, 32'hF);
++    apb_write(ADDR_MON_CFG, 32'h0000_0001);
++    apb_write(ADDR_CTRL, 32'h4);
++    monitor_model_on = 1'b1;
++    for (int round = 0; round < rounds; round++) begin
++      // Capture done
++      apb_write(ADDR_COMMAND, CMD_CAPTURE_NOW);
++      expect_irq_bits(4'h2, 900, $sformatf("round %0d, capture done", round));
++      apb_write(ADDR_COMMAND, CMD_RELEASE);
++
++      // Monitor event while a capture fills, which abandons it
++      apb_write(ADDR_COMMAND, CMD_CAPTURE_NOW);
++      core_wait(random_range(40, 400));
++      placed_words[cycle + 8] = 32'h0000_0007;
++      expect_irq_bits(4'h5, 60, $sformatf("round %0d, monitor event and capture abandoned", round));
++      wait_buffer_state(0, 0, 10, "buffer after the abandoned capture");
++
++      // Monitor event alone
++      placed_words[cycle + 8] = 32'h0000_0007;
++      expect_irq_bits(4'h1, 60, $sformatf("round %0d, monitor event", round));
++
++      // Re-phase event from a chirp off the frame
++      core_wait(random_range(LATENCY_LIMIT, LATENCY_LIMIT + 40));
++      chirp_at = cycle + 2;
++      if (modulo16(chirp_at - last_chirp_cycle) == 0)
++        chirp_at++;
++      expect_irq_bits(4'h8, 60, $sformatf("round %0d, re-phase event", round));
++      wait_tagged("re-phased chirp");
++    end
 +  endtask
 +
 +  // ------------------------------------------------------------------
@@ -186,6 +249,8 @@
 +
 +  localparam int STOP_HALF   = 3;
 +  localparam int STOP_ROUNDS = 12;
++  localparam int STOP_FARTHEST = 14;
++  localparam int STOP_EXTRA_PAIRS = 4;
 +
 +  bit trim_watch = 1'b0;
 +  bit trim_watch_started = 1'b0;
@@ -275,40 +340,6 @@
 +      end
 +  endfunction
 +
-+  // Switch the tone off, and place a chirp in the next cycle if the pin shows a high half cut short. A stop in a
-+  // low half shows only once that half runs long, too late for the capture to start within the reference delays.
-+  task automatic stop_with_chirp(output int chirp_cycle);
-+    bit done;
-+    int guard;
-+    chirp_cycle = -1;
-+    done = 1'b0;
-+    guard = 0;
-+    fork
-+      apb_write(ADDR_CTRL, 32'h1);
-+      while (!done && guard < 200) begin
-+        int high_run;
-+        int low_run;
-+        @(negedge clk_core);
-+        guard++;
-+        high_run = 0;
-+        while (high_run < 16 && tone_history[(cycle - 1 - high_run) % HISTORY])
-+          high_run++;
-+        low_run = 0;
-+        while (low_run <= STOP_HALF && !tone_history[(cycle - 1 - low_run) % HISTORY])
-+          low_run++;
-+        if (mod_tone === 1'b0 && high_run > 0 && high_run < STOP_HALF) begin
-+          chirp_cycle = cycle + 1;
-+          chirp_at = chirp_cycle;
-+          done = 1'b1;
-+        end else if (mod_tone === 1'b0 && low_run >= STOP_HALF) begin
-+          done = 1'b1;
-+        end
-+      end
-+    join
-+    if (!done)
-+      fail("mod_tone did not stop within 200 cycles of the CTRL write");
-+  endtask
-+
 +  // Check every replay update against the live references of its sample, and report each miss
 +  task automatic check_replay_references(input int command_cycle, input int first_sample, input string context_text);
 +    int first_update;
@@ -357,38 +388,231 @@
 +             cycle, context_text, first_update, first_sample, misses);
 +  endtask
 +
-+  // Capture from the chirp placed after a stop, and replay it against the references that its samples met live
-+  task automatic capture_after_stop(input int chirp_cycle);
-+    int start_word;
-+    int first_sample;
++  int  stop_latency = 5;
++  bit  tail_covered [2][STOP_FARTHEST + 2];
++
++  // Position of a cycle in the running tone, from 0 in the first cycle of a high half
++  function automatic int tone_position(int t, int rise);
++    return (((t - rise) % (2 * STOP_HALF)) + 2 * STOP_HALF) % (2 * STOP_HALF);
++  endfunction
++
++  // Last cycle at or before a cycle that starts a high half on the pin
++  function automatic int last_rise(int t);
++    for (int r = t; r > t - 4 * STOP_HALF; r--)
++      if (tone_history[r % HISTORY] && !tone_history[(r - 1) % HISTORY])
++        return r;
++    return -1;
++  endfunction
++
++  // First cycle of the stopped tone on the pin. It is exact when the stop cuts a high half short. A stop in a low
++  // half shows only where the next high half should begin, so any cycle of that low half is possible.
++  function automatic void find_stop(int from, int rise, output int earliest, output int latest);
++    earliest = -1;
++    latest = -1;
++    for (int t = from; t < from + 64; t++)
++      if (tone_position(t, rise) < STOP_HALF && !tone_history[t % HISTORY]) begin
++        latest = t;
++        earliest = tone_position(t, rise) == 0 ? t - STOP_HALF : t;
++        return;
++      end
++  endfunction
++
++  // Core cycle that contains a point in time
++  function automatic int core_cycle_at(real time_ns);
++    return cycle + int'($floor((time_ns - cycle_start_ns[cycle % 64]) / core_period_ns));
++  endfunction
++
++  // Stop the tone and capture into a buffer from a chirp placed so that the first sample falls about a number of
++  // cycles after the stop. The chirp is placed before the stop shows on the pin, so the stop is predicted from the
++  // last measured delay of the CTRL write, and the distance is then measured on the pin.
++  task automatic capture_in_tail(input int buffer, input int distance, output int first_sample, output int measured);
++    string context_text;
++    real   decode_ns;
++    real   decode_phase;
++    bit    found;
++    int    position;
++    int    rise;
++    int    decode_cycle;
++    int    chirp_cycle;
++    int    start_word;
++    int    earliest;
++    int    latest;
++    int    latency;
++
++    context_text = $sformatf("buffer %0d, first sample about %0d cycles after the stop", buffer, distance);
++    first_sample = -1;
++    measured = -1;
++    apb_write(ADDR_CTRL, 32'h3);
++    core_wait(random_range(60, 80));
++    apb_write(ADDR_COMMAND, CMD_CAPTURE_CHIRP);
++
++    // Start the write with the bridge idle, so that the access phase is decoded two pclk periods later. Keep that
++    // edge at least 15% of a core period away from a clk_core edge, so that the request synchronizer always takes
++    // it at the same core edge, and let the stop fall in the second or third cycle of a high half, where it cuts
++    // the half short and shows on the pin. Restart the tone to move its phase against the pclk edges if no edge
++    // fits.
++    found = 1'b0;
++    position = -1;
++    decode_ns = 0.0;
++    decode_cycle = cycle;
++    for (int restart = 0; restart < 8 && !found; restart++) begin
++      if (restart > 0) begin
++        apb_write(ADDR_CTRL, 32'h1);
++        pclk_wait(random_range(0, 4));
++        apb_write(ADDR_CTRL, 32'h3);
++        core_wait(random_range(60, 80));
++      end
++      pclk_wait(8);
++      rise = last_rise(cycle - 1);
++      for (int step = 0; step < 48 && !found; step++) begin
++        @(posedge pclk);
++        decode_ns = $realtime + 2.0 * pclk_period_ns;
++        decode_cycle = core_cycle_at(decode_ns);
++        decode_phase = decode_ns - cycle_start_ns[cycle % 64] - real'(decode_cycle - cycle) * core_period_ns;
++        position = tone_position(decode_cycle + stop_latency, rise);
++        found = decode_phase > 0.15 * core_period_ns && decode_phase < 0.85 * core_period_ns;
++        found = found && position >= 1 && position < STOP_HALF;
++      end
++    end
++    chirp_cycle = decode_cycle + stop_latency + distance - 6;
++    placed_chirps[chirp_cycle] = 1'b1;
++    apb_write(ADDR_CTRL, 32'h1);
++    if (apb_decode_ns > decode_ns + 1.0 || apb_decode_ns < decode_ns - 1.0) begin
++      $display("[%0d] %s: CTRL write decoded at %0.3f ns, %0.3f ns expected", cycle, context_text, apb_decode_ns,
++               decode_ns);
++      decode_cycle = core_cycle_at(apb_decode_ns);
++    end
++
++    wait_buffer_state(buffer, 2, 900, context_text);
++    check_capture(buffer, chirp_cycle + 1, context_text, start_word);
++    expect_equal($sformatf("%s: newest word of the first sample", context_text), start_word, chirp_cycle + 1);
++    find_stop(decode_cycle, rise, earliest, latest);
++    if (latest < 0) begin
++      fail($sformatf("%s: no stop on mod_tone after the CTRL write decoded in cycle %0d", context_text,
++                     decode_cycle));
++      return;
++    end
++
++    // Measure the delay from the decode to the stop. A stop seen only as a range after a write that was placed to
++    // cut a high half short shows that the prediction is off, so move it towards the range.
++    if (earliest == latest) begin
++      latency = latest - decode_cycle;
++      if (latency != stop_latency)
++        $display("[%0d] %s: CTRL write decoded in cycle %0d stopped the tone %0d cycles later, %0d predicted", cycle,
++                 context_text, decode_cycle, latency, stop_latency);
++      stop_latency = latency;
++      measured = start_word + 4 - (latest - 1);
++    end else if (found) begin
++      stop_latency += latest - decode_cycle > stop_latency ? 1 : -1;
++    end
++
++    // Keep the capture only if its first sample lies after the stop
++    if (start_word + 4 >= latest)
++      first_sample = start_word + 4;
++    if (first_sample < 0)
++      $display("[%0d] %s: stop shows on mod_tone in cycle %0d to %0d, first sample in cycle %0d, before the stop",
++               cycle, context_text, earliest, latest, start_word + 4);
++    else if (measured < 0)
++      $display("[%0d] %s: stop shows on mod_tone in cycle %0d to %0d, first sample %0d to %0d cycles after it",
++               cycle, context_text, earliest, latest, start_word + 4 - (latest - 1), start_word + 4 - (earliest - 1));
++    else
++      $display("[%0d] %s: stop shows on mod_tone in cycle %0d, first sample %0d cycles after it", cycle,
++               context_text, latest, measured);
++  endtask
++
++  // Replay one buffer and check every update against the live references of its sample
++  task automatic replay_in_tail(input int buffer, input int first_sample, input string context_text);
 +    int replay_command;
-+    int carried;
-+
-+    $display("[%0d] chirp for the capture in cycle %0d", cycle, chirp_cycle);
-+    wait_buffer_state(0, 2, 900, "capture after the stop");
-+    check_capture(0, chirp_cycle + 1, "capture after the stop", start_word);
-+    expect_equal("newest word of the capture's first sample", start_word, chirp_cycle + 1);
-+    first_sample = start_word + 4;
-+    carried = 0;
-+    for (int j = 0; j < 16; j++)
-+      for (int k = 0; k < 4; k++)
-+        if (tone_history[(first_sample + j + 1 - reference_delay(k)) % HISTORY])
-+          carried++;
-+    $display("[%0d] first 16 captured samples met %0d references on the old tone", cycle, carried);
-+    if (carried == 0)
-+      fail("the capture starts after every reference has left the old tone");
-+
 +    trim_watch = 1'b0;
 +    lms_replay = 1'b1;
 +    replay_command = cycle;
-+    apb_write(ADDR_COMMAND, CMD_REPLAY);
-+    wait_buffer_state(0, 2, 400, "replay after the stop");
++    apb_write(ADDR_COMMAND, CMD_REPLAY | 32'(buffer << 8));
++    wait_buffer_state(buffer, 2, 400, context_text);
 +    core_wait(8);
 +    lms_replay = 1'b0;
-+    check_replay_references(replay_command, first_sample, "replay of the capture after the stop");
++    check_replay_references(replay_command, first_sample, context_text);
 +    trim_watch = 1'b1;
++  endtask
++
++  // Capture into both buffers after a stop, holding buffer 0 while buffer 1 fills so that both saves are kept at
++  // once, then replay each and note the distance from the stop that it covered
++  task automatic capture_pair(input int distance);
++    int first_sample [2];
++    int measured [2];
++    first_sample = '{-1, -1};
++    measured = '{-1, -1};
++    for (int buffer = 0; buffer < 2 && (buffer == 0 || first_sample[0] >= 0); buffer++) begin
++      for (int attempt = 0; attempt < 3 && first_sample[buffer] < 0; attempt++) begin
++        capture_in_tail(buffer, distance, first_sample[buffer], measured[buffer]);
++        if (first_sample[buffer] < 0)
++          apb_write(ADDR_COMMAND, CMD_RELEASE | 32'(buffer << 8));
++      end
++      if (first_sample[buffer] < 0)
++        fail($sformatf("no capture into buffer %0d began after a stop in 3 attempts", buffer));
++    end
++
++    for (int buffer = 0; buffer < 2; buffer++)
++      if (first_sample[buffer] >= 0) begin
++        string context_text;
++        if (measured[buffer] < 0) begin
++          context_text = $sformatf("replay of buffer %0d, first sample in cycle %0d", buffer, first_sample[buffer]);
++        end else begin
++          context_text = $sformatf("replay of buffer %0d, %0d cycles after the stop", buffer, measured[buffer]);
++          if (measured[buffer] <= STOP_FARTHEST + 1)
++            tail_covered[buffer][measured[buffer]] = 1'b1;
++        end
++        replay_in_tail(buffer, first_sample[buffer], context_text);
++      end
 +    apb_write(ADDR_COMMAND, CMD_RELEASE);
-+    core_wait(40);
++    apb_write(ADDR_COMMAND, CMD_RELEASE | 32'h100);
++  endtask
++
++  function automatic bit tail_reached(int buffer, int first, int last);
++    for (int distance = first; distance <= last; distance++)
++      if (tail_covered[buffer][distance])
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Distances 1 to 3 tell the tail of D = 2 from that of D = 4, and 8 to 11 lie in the tail of D = 12 after the
++  // tail of D = 8 has ended
++  function automatic bit key_ranges_reached(int farthest);
++    for (int buffer = 0; buffer < 2; buffer++)
++      if (!tail_reached(buffer, 1, 3) || (farthest >= 11 && !tail_reached(buffer, 8, 11)))
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // Capture and replay pairs from 1 to a farthest distance after a stop with one set of reference delays
++  task automatic tail_sweep(input logic [31:0] delays, input int farthest);
++    trim_watch = 1'b0;
++    apb_write(ADDR_REF_DELAY, delays);
++    core_wait(32);
++    trim_watch = 1'b1;
++    $display("[%0d] phase: REF_DELAY 0x%08h, captures from 1 to %0d cycles after a stop in both buffers, each replayed",
++             cycle, delays, farthest);
++    foreach (tail_covered[buffer, distance])
++      tail_covered[buffer][distance] = 1'b0;
++    for (int distance = 1; distance <= farthest; distance += distance < 4 ? 1 : 2)
++      capture_pair(distance);
++
++    // Add pairs while a key range is missing in either buffer
++    for (int extra = 0; extra < STOP_EXTRA_PAIRS && !key_ranges_reached(farthest); extra++)
++      capture_pair(tail_reached(0, 1, 3) && tail_reached(1, 1, 3) ? 8 : 1);
++    for (int buffer = 0; buffer < 2; buffer++) begin
++      string reached;
++      reached = "";
++      for (int distance = 1; distance <= STOP_FARTHEST + 1; distance++)
++        if (tail_covered[buffer][distance])
++          reached = $sformatf("%s %0d", reached, distance);
++      $display("[%0d] buffer %0d replayed with first samples at%s cycles after a stop", cycle, buffer, reached);
++      if (!tail_reached(buffer, 1, 3))
++        fail($sformatf("REF_DELAY 0x%08h: no capture into buffer %0d had its first sample 1 to 3 cycles after a stop",
++                       delays, buffer));
++      if (farthest >= 11 && !tail_reached(buffer, 8, 11))
++        fail($sformatf("REF_DELAY 0x%08h: no capture into buffer %0d had its first sample 8 to 11 cycles after a stop",
++                       delays, buffer));
++    end
 +  endtask
 +
 +  task automatic run_tone_stop();
@@ -396,7 +620,6 @@
 +    int tone_on_at;
 +    int updates_before;
 +    int old_before;
-+    int chirp_cycle;
 +
 +    $display("[%0d] phase: tone switched off with the LMS running, every trim predicted from the mod_tone pin", cycle);
 +    west_mode = WEST_ZERO;
@@ -433,25 +656,10 @@
 +    if (old_tone_updates < STOP_ROUNDS)
 +      fail($sformatf("only %0d updates met the old tone after a stop", old_tone_updates));
 +
-+    $display("[%0d] phase: capture at the first chirp after a stop, then its replay", cycle);
++    // Sweep the distance with the delays rising from fb1 to eld, then with eld on the shortest delay
 +    zero_mean_words = 1'b1;
-+    apb_write(ADDR_COMMAND, CMD_CAPTURE_CHIRP);
-+    chirp_cycle = -1;
-+
-+    // Move each stop one pclk cycle later against the tone, since the transfers keep to the pclk grid
-+    for (int attempt = 0; attempt < 10 && chirp_cycle < 0; attempt++) begin
-+      core_wait(60);
-+      pclk_wait(attempt);
-+      stop_with_chirp(chirp_cycle);
-+      if (chirp_cycle < 0) begin
-+        core_wait(random_range(30, 50));
-+        apb_write(ADDR_CTRL, 32'h3);
-+      end
-+    end
-+    if (chirp_cycle < 0)
-+      fail("no stop fell in a high half of the tone in 10 attempts");
-+    else
-+      capture_after_stop(chirp_cycle);
++    tail_sweep(32'h0C08_0402, STOP_FARTHEST);
++    tail_sweep(32'h0204_080C, 7);
 +    trim_watch = 1'b0;
 +    zero_mean_words = 1'b0;
 +    $display("[%0d] tone stop: %0d updates predicted, %0d on the old tone after a stop, %0d missed", cycle,
@@ -462,7 +670,7 @@
    // Run selection
    // ------------------------------------------------------------------
  
-@@ -3731,6 +4172,8 @@
+@@ -3731,6 +4380,8 @@
        "rephase":      run_rephase();
        "tone_gate":    run_tone_gate();
        "tone_restart": run_tone_restart();
