@@ -76,16 +76,16 @@ sdadc_dbe_compact-2v2,timed_endpoints,12798
 sdadc_dbe_compact-2v2,wire_length_um,1.40257e+06
 sdadc_dbe_fast,bench_cycles_per_sample,16
 sdadc_dbe_fast,bench_latency_cycles,285
-sdadc_dbe_fast,cell_area_um2,308729
+sdadc_dbe_fast,cell_area_um2,317605
 sdadc_dbe_fast,core_area_um2,2.52667e+06
 sdadc_dbe_fast,die_area_um2,2.59638e+06
-sdadc_dbe_fast,excepted_endpoints,630
+sdadc_dbe_fast,excepted_endpoints,708
 sdadc_dbe_fast,exceptions,18
-sdadc_dbe_fast,hold_slack_ns,0.064246
+sdadc_dbe_fast,hold_slack_ns,0.067777
 sdadc_dbe_fast,max_delays_ns,11
 sdadc_dbe_fast,period_ns,11.111
-sdadc_dbe_fast,power_mw,117.592
-sdadc_dbe_fast,setup_slack_ns,0.636518
-sdadc_dbe_fast,synth_cells,42018
-sdadc_dbe_fast,timed_endpoints,13667
-sdadc_dbe_fast,wire_length_um,1.43224e+06
+sdadc_dbe_fast,power_mw,117.601
+sdadc_dbe_fast,setup_slack_ns,0.443195
+sdadc_dbe_fast,synth_cells,42595
+sdadc_dbe_fast,timed_endpoints,14350
+sdadc_dbe_fast,wire_length_um,1.45607e+06
