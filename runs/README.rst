@@ -387,3 +387,21 @@ record of each run that decided something sits beside this table.
      - 0
      - 308,729
      - r34-one-command-3v0.rst
+   * - r35
+     - release 2.2 from RTL with the fixes, with the slew and antenna stages after the post-route ECO, signed off
+     - +1.093
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 301,149
+     - r35-releases-2v2-3v0.rst
+   * - r35
+     - release 3.0 with the fixes, with the skew stage after the post-route ECO, signed off
+     - +0.443
+     - 0.00
+     - +0.068
+     - 0
+     - 0
+     - 317,605
+     - r35-releases-2v2-3v0.rst

@@ -61,19 +61,19 @@ sdadc_dbe_compact-2v1,timed_endpoints,12798
 sdadc_dbe_compact-2v1,wire_length_um,1.40125e+06
 sdadc_dbe_compact-2v2,bench_cycles_per_sample,16
 sdadc_dbe_compact-2v2,bench_latency_cycles,284
-sdadc_dbe_compact-2v2,cell_area_um2,292300
+sdadc_dbe_compact-2v2,cell_area_um2,301149
 sdadc_dbe_compact-2v2,core_area_um2,2.52667e+06
 sdadc_dbe_compact-2v2,die_area_um2,2.59638e+06
-sdadc_dbe_compact-2v2,excepted_endpoints,688
+sdadc_dbe_compact-2v2,excepted_endpoints,538
 sdadc_dbe_compact-2v2,exceptions,18
-sdadc_dbe_compact-2v2,hold_slack_ns,0.063625
+sdadc_dbe_compact-2v2,hold_slack_ns,0.05168
 sdadc_dbe_compact-2v2,max_delays_ns,12
 sdadc_dbe_compact-2v2,period_ns,12.698
-sdadc_dbe_compact-2v2,power_mw,99.6934
-sdadc_dbe_compact-2v2,setup_slack_ns,0.764876
-sdadc_dbe_compact-2v2,synth_cells,40586
-sdadc_dbe_compact-2v2,timed_endpoints,12798
-sdadc_dbe_compact-2v2,wire_length_um,1.40257e+06
+sdadc_dbe_compact-2v2,power_mw,100.62
+sdadc_dbe_compact-2v2,setup_slack_ns,1.09263
+sdadc_dbe_compact-2v2,synth_cells,40845
+sdadc_dbe_compact-2v2,timed_endpoints,13363
+sdadc_dbe_compact-2v2,wire_length_um,1.42528e+06
 sdadc_dbe_fast,bench_cycles_per_sample,16
 sdadc_dbe_fast,bench_latency_cycles,285
 sdadc_dbe_fast,cell_area_um2,317605

@@ -20,15 +20,15 @@ Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they 
 |---|---|
 | ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
 
-| release 2.1, routed (run r26's database) | release 3.0, routed (run r32) |
+| release 2.1, routed (run r26's database) | release 3.0, routed (run r35) |
 |---|---|
-| ![Release 2.1 routed](runs/r32-release-2v1-scaled.png) | ![Release 3.0 routed](runs/r32-release-3v0.png) |
+| ![Release 2.1 routed](runs/r32-release-2v1-scaled.png) | ![Release 3.0 routed](runs/r35-release-3v0.png) |
 
 Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 
-| release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, the six spares that it uses in red and its 21 rerouted nets in yellow (run r26) |
+| release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, routed (run r35) |
 |---|---|
-| ![Release 2.1 spare field](runs/r26-release-2v1-spares.png) | ![Release 2.2 metal-only ECO](runs/r26-release-2v2-eco.png) |
+| ![Release 2.1 spare field](runs/r26-release-2v1-spares.png) | ![Release 2.2 routed](runs/r35-release-2v2.png) |
 
 ## Releases
 
@@ -38,8 +38,15 @@ Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 | 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24 | r17, r18, r19, r24 |
 | 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
 | 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28 and r29 | r23, r25, r26, r28, r29 |
-| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, made by rewiring spares on met1 to met3 of release 2.1's final database | 06cfa0e (r26, on release 2.1 of cc93b6e), rebuilt equal in r28 and r29 | r23, r26, r28, r29 |
-| 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built again from RTL in release 2.0's outline with release 2.1's spare field | 52e5e20 (r32), rebuilt equal in r34 | r30, r31, r32, r33, r34 |
+| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, and the fixes of the event crossing and the tone references, built from RTL in release 2.1's outline with its spare field | 78eae77 (r35) | r35 |
+| 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built from RTL in release 2.0's outline with release 2.1's spare field | 78eae77 (r35) | r35 |
+
+Releases 2.2 and 3.0 are the releases offered for use, one for each speed grade. Releases 1.0, 1.1, 2.0 and 2.1,
+and the earlier layouts of releases 2.2 and 3.0 (up to commit 32e7d74), keep two faults that the fixes of
+`eco/fixes/` mend. Two core events of one kind less than a pclk period apart can leave their IRQ_STATUS bit clear,
+and every tone reference drops to 0 in the cycle after CTRL.tone_enable is cleared, where it should carry the old
+tone for D_k more cycles. Releases 1.0 to 2.1 are not built again, and stay in the tree as the bases of the two
+releases offered for use.
 
 ### Release 1.0
 
@@ -134,6 +141,8 @@ Release 2.2 is built from RTL in release 2.1's outline, pins, power grid and spa
 and settings. `make metal-source` applies release 1.1's patches, release 2.2's of `eco/metal/` and the fixes of
 `eco/fixes/` (RTL, model and testbench) to a copy in `build/sdadc_dbe_2v2/project`, and `make release-2v2` builds
 it under `flow/respin/settings.tcl`, which names only the build folder and the RTL, in `build/sdadc_dbe_2v2`.
+After the post-route ECO it runs release 3.0's slew repeater stage and `flow/respin/eco_antenna.tcl`, which routes
+each net that still breaks an antenna rule again from a fresh global route.
 `signoff/sdadc_dbe_compact-2v2.toml` signs it off with release 2.0's locked limits.
 
 Up to commit 32e7d74, release 2.2 was a metal-only ECO on release 2.1's final database, and that layout keeps both
@@ -156,8 +165,9 @@ must keep, with the MAC multiply and frame decode classes short (run r30). Relea
 MAC its own start register and operand selects, splits each coefficient three ways and adds the partial products
 in a register stage of their own, so that the accumulator adds one product to itself. The FIR output comes one
 cycle later, so L is 285 cycles. `make fast-formal` proves the FIR stage equal to release 2.2's one cycle later,
-with the multipliers compared by exhaustive simulation. After the post-route ECO, `flow/fast/eco_slew.tcl` gives
-each far load of a net still over its slew limit a repeater halfway to it. `signoff/sdadc_dbe_fast.toml` signs
+with the multipliers compared by exhaustive simulation. After the post-route ECO, `flow/fast/eco_skew.tcl` gives a
+balance pad on the latest clock branches a stronger buffer while the skew at ss exceeds 0.55 ns, and
+`flow/fast/eco_slew.tcl` gives each far load of a net still over its slew limit a repeater halfway to it. `signoff/sdadc_dbe_fast.toml` signs
 release 3.0 off with the locked limits of the 90 MHz grade.
 
 ## Targets and measured results
@@ -251,7 +261,7 @@ commit 42e6d12. SRAM timing rests on the same typical-only views as release 1.0.
 
 ### Release 2.1
 
-Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), one `make spare-signoff metal-eco-signoff` from a
+Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), one make of releases 2.1 and 2.2 from a
 clean clone of commit cc93b6e. Runs r28 and r29 built it again in one uninterrupted make from clean clones of
 commits 2bfd2ea and 1aa0c88, and every database equals run r26's. Every target of release 2.0 holds, and so do the
 spare field's own targets.
@@ -280,100 +290,114 @@ spare field's own targets.
 
 ### Release 2.2
 
-Every figure comes from run r26 (`runs/r26-releases-2v1-2v2.rst`), release 2.2's stages at commit 06cfa0e on
-release 2.1's final database of the same run. Runs r28 and r29 built it in the same make as release 2.1, and
-every database equals run r26's. Every target of release 2.0 holds, and so do the ECO's own.
+Every figure comes from run r35 (`runs/r35-releases-2v2-3v0.rst`), `make release-2v2 THREADS=7` in the project
+checkout, with sign-off and the own scripts at commit 4b47ed8, whose stages are those of commit 78eae77. Every target of release 2.0 holds, and so do the
+spare field's own targets.
 
-| target | limit | measured (run r26) | source |
+| target | limit | measured (run r35) | source |
 |---|---|---|---|
-| sign-off of release 2.2, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_compact-2v2.toml` |
-| cells added, moved, removed, resized | 0 each | 0, 0, 0, 0 | signoff frozen and goals |
-| base layers, pins, pin order, outline, clock tree | as release 2.1's | unchanged | signoff frozen |
-| via3, met4, via4 and met5 | as release 2.1's | unchanged: 38,239, 16,418, 2,183 and 2,369 shapes | signoff frozen, `eco/metal/compare_layers.py` |
-| equivalence with the resynthesized patch | proved | proved | signoff equiv |
-| setup at ss with 5% OCV | slack at least 0 | +0.765 ns | signoff slack |
-| hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (ff) | signoff slack |
-| rewired paths, setup at ss | slack at least 0 | `mod_tone_input` +5.248 ns, `tone_restart` +6.446 ns, `id_read` +12.170 ns | `flow/path_report.tcl` |
-| clock tree | as release 2.1's | insertion 2.790 ns, skew 0.463 ns at ss, 0.199 ns at ff | `flow/clock_report.tcl` |
-| read registers after their macro clock | at most 0.1 ns | margin 0.056 ns (ss), 0.067 ns (ff) | `flow/clock_report.tcl` |
-| slew, capacitance, fanout | Liberty and 1 ns | no miss, after one spare buffer | signoff electrical |
-| spares used, nets rerouted | reported | 6 of 748 (5 for the change, 1 buffer), 21 nets on met1 to met3 | `flow/spare/field_report.py`, signoff frozen |
-| spare reach after the ECO | at most 150 um | 136.3 um | `flow/spare/field_report.py` |
-| hold buffers | under 8% of cell area | 0.68% (203 cells, release 2.1's) | `flow/hold_report.py` |
-| timing models against flat timing | within 30 ps | within 22 ps, ss, tt and ff | `flow/model_check.py` |
+| sign-off of release 2.2, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `signoff run signoff/sdadc_dbe_compact-2v2.toml --release` |
+| die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline and pins | signoff goals, `flow/compact/check_floorplan.py` |
+| setup at ss with 5% OCV | slack at least 0 | +1.093 ns (`frame_cycle[2]` into MAC2's accumulator) | signoff slack, `flow/path_report.tcl` |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.052 ns (ff) | signoff slack |
+| port-1 words into MAC2 and MAC3, APB inputs and outputs, setup at ss | slack at least 0 | +2.280, +2.972, +10.001 and +18.302 ns | `flow/path_report.tcl` |
+| half-cycle macro read at ss | reported | +3.608 ns, `u_capture_buf.g_macro[0]` | `flow/path_report.tcl` |
+| clk_core insertion delay at ss | at most 3.5 ns | 3.004 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.565 ns at ss, 0.232 ns at ff | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.058 ns (ss), 0.067 ns (ff) | `flow/clock_report.tcl` |
+| clock trunk current | the kit's rules | every segment within them, worst 94.6% | `flow/trunk_current.tcl` |
+| hold buffers | under 8% of cell area | 0.69% (209 cells) | `flow/hold_report.py` |
+| timing models against flat timing | within 30 ps | within 15 ps, ss, tt and ff | `flow/model_check.py` |
+| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 44 clusters, 1.66%, reach 136.5 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| scan chains | within one flop | 396 to 397 flops, 3,171 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
 | latency and interval | 284 and 16 after every reset | 284 and 16 | testbench workload run |
 | ID | 0x44424502 | 0x44424502 | bench runs `registers`, `tone_gate` |
-| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
-| static IR drop; power at tt | 2%; reported | 0.06%; 99.7 mW | signoff ir, power |
+| static IR drop | 2% per rail | 0.06% | signoff ir |
+| slew, capacitance, fanout | Liberty and 1 ns | no miss, after two repeaters of the slew stage | signoff electrical |
+| DRC, LVS, antennas | none | 0, clean, 0, after one net routed again by the antenna stage | signoff drc, lvs, antenna |
+| cells | reported | 40,845 at synthesis, 46,723 placed, 301,149 um² | signoff size, placement |
+| coverage, mutants | 90% lines and branches | 98.9% and 98.5%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
+| power, workload at tt | reported | 100.6 mW | signoff power |
 
 ### Release 3.0
 
-Every figure comes from run r32 (`runs/r32-release-3v0-closure.rst`), `make fast-signoff THREADS=8` in the project
-checkout, whose last attempt took up the post-route stages at commit 52e5e20. Placement figures are those of run
-r31, whose netlist and placed database are equal to run r32's.
+Every figure comes from run r35 (`runs/r35-releases-2v2-3v0.rst`), `make fast` and `make fast-signoff THREADS=8`
+in the project checkout at commit 78eae77.
 
-| target | limit | measured (run r32) | source |
+| target | limit | measured (run r35) | source |
 |---|---|---|---|
-| sign-off of release 3.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (lock and record judged by the release run) | `signoff run signoff/sdadc_dbe_fast.toml` |
+| sign-off of release 3.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 checks | `signoff run signoff/sdadc_dbe_fast.toml` |
 | clk_core | 11.111 ns, uncertainty 0.40 / 0.05 ns | 11.111 ns, 0.40 / 0.05 ns | `constraints/fast/func.sdc`, signoff clocks |
-| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.637 ns (func, `coefficients[0][1]` into MAC0's `product_low`) | signoff slack, `flow/path_report.tcl` |
-| hold, func and shift, at ss, tt and ff | at least 0 | +0.064 ns (func and shift, ff) | signoff slack |
-| placed setup slack at ss | at least +0.9 ns | +1.153 ns, no endpoint under +0.9 ns | `flow/fast/path_classes.tcl` (run r31) |
-| path groups at ss | reported | `lms_update` +2.084, `mac_accumulate` +1.773, `mac_multiply` +0.637, `frame_decode` +3.125, west inputs +2.045, west outputs +3.586, east outputs +3.088 ns | `flow/path_report.tcl` |
-| half-cycle macro read at ss | reported (about 1.0 ns expected) | +2.562 ns, `u_capture_buf.g_macro[0]` | `flow/path_report.tcl` |
+| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.443 ns (func, `staging_a[1]` into MAC0's operand `pair[14]`) | signoff slack, `flow/path_report.tcl` |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.068 ns (func and shift, ff) | signoff slack |
+| placed setup slack at ss | at least +0.9 ns | +1.310 ns | placement stage |
+| path groups at ss | reported | `lms_update` +2.450, `mac_accumulate` +2.099, `mac_multiply` +0.585, `frame_decode` +3.294, west inputs +2.074, west outputs +3.409, east outputs +3.132 ns | `flow/path_report.tcl` |
+| half-cycle macro read at ss | reported (about 1.0 ns expected) | +1.475 ns, `u_capture_buf.g_macro[2]` | `flow/path_report.tcl` |
 | crossings | `set_max_delay` at most 11.0 ns, each with its reason | 11.0 ns, 18 exceptions | signoff exceptions, crossings |
-| clk_core insertion delay at ss | at most 3.5 ns | 3.093 ns | `flow/clock_report.tcl` |
-| skew among flops outside the schedule | at most 0.6 ns | 0.514 ns at ss, 0.231 ns at ff; no offset scheduled | `flow/clock_report.tcl` |
-| read registers after their macro clock | at most 0.1 ns | margin 0.068 ns (ss), 0.085 ns (ff) | `flow/clock_report.tcl` |
-| clock trunk current | the kit's rules | 53 segments within them, worst 94.0% | `flow/trunk_current.tcl` |
-| hold buffers | under 8% of cell area | 0.70% (216 cells) | `flow/hold_report.py` |
+| clk_core insertion delay at ss | at most 3.5 ns | 2.932 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.568 ns at ss, 0.218 ns at ff; no offset scheduled | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.066 ns (ss), 0.084 ns (ff) | `flow/clock_report.tcl` |
+| clock trunk current | the kit's rules | 53 segments within them, worst 94.2% | `flow/trunk_current.tcl` |
+| hold buffers | under 8% of cell area | 0.85% (271 cells) | `flow/hold_report.py` |
 | latency and interval | fixed, at most 320 cycles; 16 | 285 and 16 after every reset | testbench workload run |
 | minimum reset length | 3 pclk + 2 clk_core | 142.2 ns in the bench's reset tests and the reset X check | testbench, `flow/reset_xsim.py` |
 | ID | 0x44424503 | 0x44424503 | bench runs `registers`, `resets`, `tone_gate` |
 | die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline and pins | signoff goals, `flow/compact/check_floorplan.py` |
-| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 43 clusters, 1.59%, reach 135.5 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 45 clusters, 1.62%, reach 136.1 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
 | static IR drop | 2% per rail, with 9.2 and 5.8 mW macros | 0.07% | signoff ir |
 | layers | met1 to met4 signals, met4 and met5 power | as required | signoff routing, grid |
-| timing models against flat timing | within 30 ps | within 12 ps, ss, tt and ff | `flow/model_check.py` |
+| timing models against flat timing | within 30 ps | within 19 ps, ss, tt and ff | `flow/model_check.py` |
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
-| scan chains | within one flop | 404 to 405 flops, 3,233 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
-| cells | below 72,000 | 42,026 at synthesis (release 2.1: 40,546), 48,222 placed, 308,729 um² | signoff size, synthesis |
-| standard-cell utilization | reported | 28.3% of the core outside the macros at placement, 30.7% at sign-off | `flow/fast/path_classes.tcl`, signoff size |
+| scan chains | within one flop | 424 to 425 flops, 3,397 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| cells | below 72,000 | 42,595 at synthesis, 49,271 placed, 317,605 um² | signoff size, synthesis |
+| coverage, mutants | 90% lines and branches | 98.9% and 98.5%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
 | power, workload at tt | reported (about 113 mW expected) | 117.6 mW | signoff power |
 
 ## What is closed and what is open
 
-All six releases are **signed off**. Release 3.0 gave SIGNOFF PASS on `signoff/sdadc_dbe_fast.toml` in run r32
-at commit 52e5e20, and every own script of release 2.1 and the field report pass on its build
-(`runs/r32-release-3v0-closure.rst`). `make digest-check` passes on all six builds, release 3.0's against run r32's
-digests. `signoff run --release` gives SIGNOFF PASS on release 3.0's configuration with 31 checks, on run r32's build at
-commit 158e4c4, and again on releases 1.0 (31 checks), 1.1 (33), 2.0 (31), 2.1 (31) and 2.2 (32), from the
-checkout of commit 66b2c81 on the builds of runs r24 and r26.
-Run r34 built release 3.0 in one uninterrupted `make fast-signoff` from a clean clone of commit 52e5e20, with
-SIGNOFF PASS, every own script passing, and every database equal to run r32's digests
-(`runs/r34-one-command-3v0.rst`). Run r33, the clone before it, was stopped on the repeater naming that commit
-52e5e20 fixed. Later commits change only documents and records.
+Releases 2.2 and 3.0, the releases offered for use, carry the fixes of `eco/fixes/` and are **signed off** from
+the builds of run r35 (`runs/r35-releases-2v2-3v0.rst`). Release 2.2 gave SIGNOFF PASS on `signoff/sdadc_dbe_compact-2v2.toml` with `--release` and 31 checks. Release 3.0 gave SIGNOFF PASS on
+`signoff/sdadc_dbe_fast.toml` with 30 checks, and `signoff run --release` gave SIGNOFF PASS with 31 checks on the same build. Every own script of
+release 2.1 and the field report pass on both builds, and `flow/digests.py` records both builds' digests in
+`runs/digests.tsv`. Neither release was built again from a clean clone after these changes, so run r35's
+databases have not been repeated.
 
-Run r29 built releases 2.1 and 2.2 from a clean clone of commit 1aa0c88 with
-one uninterrupted `make spare-signoff metal-eco-signoff`, and gave SIGNOFF PASS on both configurations
-(`runs/r29-one-command-final.rst`). Every own script of release 2.0 and the field report pass on both builds, and
-every database of both equals the digests of run r26. Run r28 did the same from commit 2bfd2ea
-(`runs/r28-one-command-2v1-2v2.rst`). Later commits change only documents and records. Run r24 rebuilt releases
-1.0, 1.1 and 2.0 from a clean clone (`runs/r24-rebuild-1v0-1v1-2v0.rst`), equal to their committed digests in every
-database. The release runs above include lock, faults and record, and the configurations of releases 1.0 to
-2.2 and their records have not changed since commit a0fe87c. No sign-off item is open, so the repository has no `signoff/pending`. What remains open is the list of known
-weaknesses at the end of this section.
+Releases 1.0, 1.1, 2.0 and 2.1 keep their sign-offs of runs r12 to r29. `signoff run --release` gave SIGNOFF PASS
+on each at commit 66b2c81 on the builds of runs r24 and r26, and their configurations and records have not changed
+since. Their builds were not made again here, so `make digest-check` was run only on releases 2.2 and 3.0. They
+keep the two faults named under Releases. No sign-off item is open, so the repository has no `signoff/pending`.
+What remains open is the list of known weaknesses at the end of this section.
 
-Run r26, the first build of both releases, needed three fixes between its commands. Release 2.2's route stage
-failed on a spare that a held clock wire blocked (now mapped again without it, commit b689053), its sign-off failed
-on 1.036 ns of slew at the remapped spare (now mended by a spare buffer, commit 06cfa0e), and its floorplan check
-lacked release 2.1's floorplan outline in its build folder (now copied by the map stage).
+CI runs `make test`, which now takes releases 2.2 and 3.0, not release 1.0, through the flow to the stitched
+global placement, their checks and `signoff run --early`, side by side. A clean clone of commit 78eae77 ran
+`.ci/run` with an empty HOME in 1,327 s, beside two layout runs and at a lower priority, over CI's aim of 20 minutes.
 
-The figures of release 3.0 come from run r32, whose last attempt ran at commit 52e5e20. The figures of release
-1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit
-ad90d2f, those of release 2.0 from run r22 at commit 42e6d12, and those of releases 2.1 and 2.2 from run r26,
-release 2.1 at commit cc93b6e and release 2.2's stages at commit 06cfa0e. Runs r28 and r29 reproduced both releases'
-databases bit for bit.
+The figures of releases 2.2 and 3.0 come from run r35, at commit 78eae77 (release 2.2's sign-off at commit 4b47ed8, which changes only records). The figures of release
+1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit ad90d2f, those of release 2.0
+from run r22 at commit 42e6d12, and those of release 2.1 from run r26 at commit cc93b6e.
+
+Closed with the fixes of releases 2.2 and 3.0:
+
+- Each kind of core event steps a three-bit Gray code into pclk, so two events of one kind closer than a pclk
+  period set their IRQ_STATUS bit within 3 Tp + Tc, or 4 Tp on a late synchronizer. The bench's `event_pairs`
+  run sends monitor and re-phase pairs 1 to 3 cycles apart at many phases of pclk, and four events of every kind
+  between core resets, and checks `irq`, IRQ_STATUS and EVENT_COUNT for each. It fails on the earlier RTL of
+  both releases (up to 7 of 40 monitor pairs and 6 of 8 re-phase pairs set nothing) and passes on the fixed RTL.
+- Each tone reference keeps the old tone for D_k cycles after CTRL.tone_enable falls, and a capture that starts in
+  that tail saves it for its replay. The bench's `tone_stop` run predicts every trim from the `mod_tone` pin's
+  history across 12 stops, and replays captures in both buffers whose first samples lie 1 to 14 cycles after a
+  stop. It fails on the earlier RTL of both releases and passes on the fixed RTL. The reference model has the same
+  fix and 23 new tests.
+- Sign-off's mutation check leaves one survivor on both releases, the FIR word-index mutant that `make formal`
+  covers. Two earlier survivors in the new logic (a saved delay taken from the wrong reference, and a
+  synchronizer of the capture-abandoned code stuck) led to the wider `tone_stop` and `event_pairs` runs.
+- Release 2.2 is built from RTL, so its base layers are its own. Its first build missed the slew limit at two loads
+  of a wire buffer and kept one antenna miss that the diode repair could not mend. It now runs release 3.0's slew
+  repeater stage and `flow/respin/eco_antenna.tcl` after the post-route ECO.
+- Release 3.0's first build of the fixed RTL met timing with a skew of 0.698 ns at ss, because a balance pad at
+  global routing made capture macro 0's branch the latest of the tree. `flow/fast/eco_skew.tcl` gives such a pad
+  a stronger buffer after the post-route ECO, and the skew is 0.568 ns.
+- `make test` holds releases 2.2 and 3.0 to their own constraints, settings and floorplan check in CI.
 
 Closed with release 3.0:
 
@@ -381,13 +405,12 @@ Closed with release 3.0:
   and found the MAC multiply and frame decode classes short of +0.9 ns, the LMS update at +2.296 ns and no
   accumulate, CIC, half-band, macro, port or crossing path within 2.5 ns (design review G1, G6, G8, run r30).
 - Release 3.0's RTL keeps the LMS update and the MAC accumulators as one-cycle recurrences and adds the partial
-  products in a stage of their own (G3). It placed at +1.153 ns with no endpoint under +0.9 ns (G2, run r31), and
-  signed off at +0.637 ns (run r32).
+  products in a stage of their own (G3). It placed at +1.310 ns (G2) and signed off at +0.443 ns (run r35).
 - The testbench expects ID 0x44424503 and L = 285, derives the minimum reset length (142.2 ns) and a 30-step
   reset sweep over 320 ns from the period (G4), and fails only those two checks on release 2.2's RTL. Two checks of
   release 2.2's bench that failed at the new period on release 2.2's RTL through timing alone were corrected
   (specification, Speed grade of release 3.0, Verification). `make fast-test` runs the model tests, bench,
-  coverage (98.8% of lines, 98.4% of branches) and mutants (29 of 30, and 20 of 20 in control logic) in `make test`.
+  coverage (98.9% of lines, 98.5% of branches) and mutants (29 of 30, and 20 of 20 in control logic) in `make test`.
 - `make fast-formal` proves by k-induction that release 3.0's FIR stage gives release 2.2's outputs and chirp tag
   one cycle later, from any state after a reset, across restarts and for any samples and memory contents, and sees
   a copy with the start one cycle late fail. The multipliers are cut in the proof, and a simulation of both
@@ -409,15 +432,17 @@ Closed with releases 2.1 and 2.2:
 - Release 2.2's function is specified, modelled and tested: the tone gate at every `mod_reset` edge, the restart
   at phase 0, a capture armed in the freeze with hold-offs 0 and 7 and its replay, the ID, and latency 284 with
   interval 16 after every reset. The new tests fail on release 2.0's RTL and pass on the patched RTL (M3, M4).
-- The metal-only ECO takes five spares for the change and one spare buffer for slew, routes 21 nets on met1 to
-  met3 and keeps via3 to met5, every cell, fill cell and tap of release 2.1; sign-off's [frozen] check and the project's own layer comparison agree (M2). The
-  mapping fails on a field with no free spare within reach, and the comparison on a changed met4 wire (faults in
-  sign-off).
+- The earlier layout of release 2.2, a metal-only ECO up to commit 32e7d74, took five spares for the change and
+  one spare buffer for slew, routed 21 nets on met1 to met3 and kept via3 to met5, every cell, fill cell and tap of
+  release 2.1; sign-off's [frozen] check and the project's own layer comparison agree (M2). The
+  mapping failed on a field with no free spare within reach, and the comparison on a changed met4 wire (faults in
+  that layout's sign-off).
 - The generated tables of the integration notes (pins, clock arrivals, models, straps, power, scan chains) are
   written for releases 2.0, 2.1 and 2.2 from their own builds.
 - A relative include made the patched tree of release 1.1 lose release 2.2's rules and stop before its hand-off
   views (run r24); the include now names the checkout's folder.
-- Both releases build and sign off in one uninterrupted make from a clean clone (runs r28 and r29). The route
+- Release 2.1 and the earlier layout of release 2.2 built and signed off in one uninterrupted make from a clean
+  clone (runs r28 and r29). The route
   stage writes its stamp again after a pass that followed a new mapping, so the next make does not route the same
   database once more (run r28, fixed in commit 1aa0c88).
 
@@ -469,12 +494,36 @@ Closed with release 1.1:
 
 Known weaknesses:
 
-- Release 3.0's worst setup path is the 17-bit by 6-bit multiply from a coefficient register into a partial
-  product (+0.637 ns at ss). Synthesis maps each cone to the 9,400 ps target and then recovers area up to it, and
-  the target takes no account of OCV or wires, so the multiply keeps about 9.2 ns of logic.
-- Release 3.0's clock balance at global routing added 419 cells and had not settled after its three rounds (run
-  r32), and its skew at ss is 0.514 ns against the 0.6 ns limit, closer than release 2.1's 0.463 ns. The twin limit
-  of 0.25 pF rests on an estimate that reads about 30% under the extracted load.
+- Release 3.0's worst setup paths run into the MAC operands and partial products (+0.443 ns at ss, from
+  `staging_a[1]` into MAC0's `pair[14]`). Synthesis maps each cone to the 9,400 ps target and then recovers area up
+  to it, and the target takes no account of OCV or wires.
+- Release 3.0's skew at ss is 0.568 ns against the 0.6 ns limit. The balance at global routing settles on its
+  estimate of the wiring, and on the extracted wiring a pad that it placed made capture macro 0's branch 0.13 ns
+  later than the rest. `flow/fast/eco_skew.tcl` only strengthens such pads on the latest branches; it does not
+  delay early leaves, and the MAC2 leaf in the east channel stays the earliest at 2.364 ns. The twin limit of
+  0.25 pF rests on an estimate that reads about 30% under the extracted load.
+- The skew stage times its pad swap on the extracted wiring of every other net, and checks setup and hold then.
+  The two nets it routes again are timed only by sign-off and the clock report.
+- In release 3.0 the slew stage after the skew stage times on the parasitics extracted before the skew stage, so
+  the two nets that the skew stage routes again are judged for slew by sign-off alone. The same holds for release
+  2.2's antenna stage after its slew stage.
+- Release 2.2's antenna stage routes a net again from a fresh global route, with an antenna repair on that route
+  before the detailed route. A scratch trial without that repair kept the miss, and why the two differ was not
+  traced, so a later build could end the stage with its FAIL line.
+- Release 2.2's digests were recorded at 7 threads and release 3.0's at 8, and `make digest-check` takes one
+  THREADS, so it names the other release's thread count as different. Each release was checked with
+  `flow/digests.py` at its own count.
+- A capture replays the references from the save at its first sample. If TONE, REF_DELAY or CTRL.tone_enable
+  changes while the capture fills, the replay meets the references of the old setting, as the specification
+  states (Capture buffers).
+- Releases 2.2 and 3.0 keep the IDs 0x44424502 and 0x44424503 of their earlier layouts, so software cannot tell
+  the fixed builds from those layouts by ID.
+- The crossing check of sign-off judges the structure of the twelve event synchronizers only. That each event
+  flips one toggle of its Gray code rests on the bench's `event_pairs` run and on the mutation check, not on a proof.
+- The bench runs have no metastability, so the late-synchronizer bound of 4 Tp is never approached: the slowest
+  `irq` in `event_pairs` came 180 ns after its event, against 220 ns.
+- Under a load of about 25, the `tone_restart,tone_stop` run took up to 18.8 s of the bench's 20 s per run inside
+  sign-off's mutation step.
 - If the core reset asserts in the cycle in which release 3.0's `bb_valid` would load a sample, that sample is
   dropped, where release 2.2 still delivered it one cycle earlier. This follows from the added stage.
 - `make fast-formal` covers functional mode only and assumes a regular clock, and it takes the equality of the
@@ -498,21 +547,11 @@ Known weaknesses:
 - Release 2.1's reach is measured from the logic cells. The antenna diodes, clock leaves and wire buffers that the
   flow adds at the macro edges lie up to 358 um from a cluster (run r26), so a change that had to start at one of
   them would tap its net at the logic instead.
-- The ECO router has no branch-only route: a changed net is routed again whole, so the mapping avoids nets with
-  met4 wiring, and a held net with met4 wiring that blocks a spare's pin makes the route rule map again without
-  that spare (run r26). A held net below met4 that blocks a pin is routed again on met1 to met3 (runs r23, r26), so
-  release 2.2 changes two nets more than its patch.
-- Release 2.2 needed no hold fix, so `eco/metal/hold_spares.py` put in a delay cell only on hand-written lists
-  (its spare buffer for slew ran in run r26), and the antenna repair by spare diodes ran only on a copy with forced
-  misses. Neither the cone copy of the mapping nor its use of a
-  spare flop for a new register ran on the real patch. A spare flop used as a new register would keep its spare
-  name, which the equivalence check would need to be told.
-- The mapping proves each rectification by z3 on the sinks that it reaches, and finds the changed sinks by random
-  simulation with z3's counterexamples. The sign-off equivalence check proves the whole netlist.
 - Release 2.1's clock balance at global routing added 14 cells and did not settle in its three rounds in run r26
   (17 cells, settled in round 3, in run r23); the routed tree met its targets with 0.137 ns to spare on skew.
 - The bench allows twelve runs, so release 2.2's patch merges `data_random` with `data_steps` and `lms` with
-  `rephase` in one run each. `mod_tone` in the first cycle after `scan_mode` falls is checked only for the tone's
+  `rephase` in one run each, and the fixes add `event_pairs` to the `monitor` run and `tone_stop` to the
+  `tone_restart` run. `mod_tone` in the first cycle after `scan_mode` falls is checked only for the tone's
   phase.
 - Release 2.0's worst setup path runs from `u_decim_ctrl.frame_cycle[1]` to MAC3's accumulators across the centre
   band (+0.871 ns at ss in run r22).
@@ -603,7 +642,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, the flow through global placement and scan stitching with its checks, and `signoff run --early` on that database; this is what CI runs | about 14 min |
+| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs | about 22 min beside two layout runs |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
