@@ -507,6 +507,8 @@ Known weaknesses:
 - In release 3.0 the slew stage after the skew stage times on the parasitics extracted before the skew stage, so
   the two nets that the skew stage routes again are judged for slew by sign-off alone. The same holds for release
   2.2's antenna stage after its slew stage.
+- `make test` was timed only on a clean clone beside two layout runs, at 1,327 s, over CI's aim of 20 minutes.
+  Its two short flows run side by side at 8 threads each, and no idle run was made.
 - Release 2.2's antenna stage routes a net again from a fresh global route, with an antenna repair on that route
   before the detailed route. A scratch trial without that repair kept the miss, and why the two differ was not
   traced, so a later build could end the stage with its FAIL line.
