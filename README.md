@@ -644,7 +644,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | model tests, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, and `--only design,bench,coverage,mutants` with the model tests for release 1.1's and release 2.2's patched copies, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs | about 22 min beside two layout runs |
+| `make test` | release 1.0's model tests and filter check, `--only design,bench,coverage,mutants` with the model tests for release 2.2's patched copy, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs. `make function-test` and `make eco-test` run the bench of releases 1.0 and 1.1 | RUNTIME |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
