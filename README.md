@@ -369,8 +369,10 @@ keep the two faults named under Releases. No sign-off item is open, so the repos
 What remains open is the list of known weaknesses at the end of this section.
 
 CI runs `make test`, which now takes releases 2.2 and 3.0, not release 1.0, through the flow to the stitched
-global placement, their checks and `signoff run --early`, side by side. A clean clone of commit 78eae77 ran
-`.ci/run` with an empty HOME in 1,327 s, beside two layout runs and at a lower priority, over CI's aim of 20 minutes.
+global placement, their checks and `signoff run --early`, side by side, and runs the benches of those two releases
+only. A clean clone of commit 4c8c2b3 ran `.ci/run` with an empty HOME on an idle machine in 1,099 s, within CI's
+aim of 20 minutes. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
+1,365 s.
 
 The figures of releases 2.2 and 3.0 come from run r35, at commit 78eae77 (release 2.2's sign-off at commit 4b47ed8, which changes only records). The figures of release
 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit ad90d2f, those of release 2.0
@@ -507,8 +509,9 @@ Known weaknesses:
 - In release 3.0 the slew stage after the skew stage times on the parasitics extracted before the skew stage, so
   the two nets that the skew stage routes again are judged for slew by sign-off alone. The same holds for release
   2.2's antenna stage after its slew stage.
-- `make test` was timed only on a clean clone beside two layout runs, at 1,327 s, over CI's aim of 20 minutes.
-  Its two short flows run side by side at 8 threads each, and no idle run was made.
+- `make test` takes 1,099 s on an idle machine, close to CI's aim of 20 minutes, because the two short flows run
+  side by side at 8 threads each. The benches of releases 1.0 and 1.1 are left to `make function-test` and
+  `make eco-test`, outside CI.
 - Release 2.2's antenna stage routes a net again from a fresh global route, with an antenna repair on that route
   before the detailed route. A scratch trial without that repair kept the miss, and why the two differ was not
   traced, so a later build could end the stage with its FAIL line.
@@ -644,7 +647,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | release 1.0's model tests and filter check, `--only design,bench,coverage,mutants` with the model tests for release 2.2's patched copy, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs. `make function-test` and `make eco-test` run the bench of releases 1.0 and 1.1 | RUNTIME |
+| `make test` | release 1.0's model tests and filter check, `--only design,bench,coverage,mutants` with the model tests for release 2.2's patched copy, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs. `make function-test` and `make eco-test` run the bench of releases 1.0 and 1.1 | about 18 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
