@@ -78,7 +78,7 @@
    logic signed [13:0] phase_next;
    logic signed [13:0] ref_phase_next [4];
    logic [55:0]        saved_phase0;
-@@ -43,12 +49,20 @@
+@@ -43,12 +49,33 @@
    logic [11:0]        saved_half_period0;
    logic [11:0]        saved_half_period1;
    logic [11:0]        saved_half_period;
@@ -88,6 +88,15 @@
 +  logic [31:0]        saved_delay0;
 +  logic [31:0]        saved_delay1;
 +  logic [31:0]        saved_delay;
++  logic               capture_live;
++  logic               capture_slot;
++  logic [10:0]        capture_index;
++  logic               stop_seen0;
++  logic               stop_seen1;
++  logic [10:0]        stop_index0;
++  logic [10:0]        stop_index1;
++  logic               saved_stop_seen;
++  logic [10:0]        saved_stop_index;
    logic               save_clk0;
    logic               save_clk1;
    logic signed [13:0] replay_phase [4];
@@ -96,10 +105,14 @@
    logic signed [13:0] replay_last_phase;
 +  logic [8:0]         replay_stopped;
 +  logic [7:0]         replay_delay [4];
++  logic [10:0]        replay_index;
++  logic               replay_stop_seen;
++  logic [10:0]        replay_stop_index;
++  logic               replay_stop_now;
    logic               replay_clk;
    logic [3:0]         ref_bit_next;
  
-@@ -75,16 +89,34 @@
+@@ -75,16 +102,34 @@
    assign run = cfg_tone_enable && (cfg_tone_half_period != 12'd0);
  
    always_comb begin
@@ -136,7 +149,7 @@
    // Step the live phases
    always_comb begin
      phase_next = 14'sd0;
-@@ -100,6 +132,10 @@
+@@ -100,6 +145,10 @@
        for (int k = 0; k < 4; k++) begin
          ref_phase_next[k] = phase_step(ref_phase[k], last_phase);
        end
@@ -147,7 +160,7 @@
      end
    end
  
-@@ -144,17 +180,23 @@
+@@ -144,17 +193,68 @@
    );
  
    always_ff @(posedge save_clk0) begin
@@ -166,18 +179,66 @@
      saved_phase1 <= {ref_phase[3], ref_phase[2], ref_phase[1], ref_phase[0]};
    end
  
++  // Follow the capture from its first sample
++  // The save holds the tone of the first sample only, so a stop later in the capture is kept as the index of the
++  // sample in whose cycle it falls. The replay starts the tail at that sample.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      capture_live <= 1'b0;
++    end else if (phase_save) begin
++      capture_live <= 1'b1;
++    end else if (capture_index == 11'd2047) begin
++      capture_live <= 1'b0;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (phase_save) begin
++      capture_slot <= phase_save_slot;
++      capture_index <= 11'd1;
++    end else if (capture_live) begin
++      capture_index <= capture_index + 11'd1;
++    end
++  end
++
++  // Record the first stop of each capture
++  always_ff @(posedge clk) begin
++    if (phase_save && !phase_save_slot) begin
++      stop_seen0 <= stop_now;
++      stop_index0 <= 11'd0;
++    end else if (capture_live && !capture_slot && stop_now && !stop_seen0) begin
++      stop_seen0 <= 1'b1;
++      stop_index0 <= capture_index;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (phase_save && phase_save_slot) begin
++      stop_seen1 <= stop_now;
++      stop_index1 <= 11'd0;
++    end else if (capture_live && capture_slot && stop_now && !stop_seen1) begin
++      stop_seen1 <= 1'b1;
++      stop_index1 <= capture_index;
++    end
++  end
++
    assign saved_phase = replay_slot ? saved_phase1 : saved_phase0;
    assign saved_half_period = replay_slot ? saved_half_period1 : saved_half_period0;
 +  assign saved_stopped = replay_slot ? saved_stopped1 : saved_stopped0;
 +  assign saved_delay = replay_slot ? saved_delay1 : saved_delay0;
++  assign saved_stop_seen = replay_slot ? stop_seen1 : stop_seen0;
++  assign saved_stop_index = replay_slot ? stop_index1 : stop_index0;
  
    // Step the replay phases from the saved ones
    cell_clock_gate u_replay_gate (
-@@ -169,13 +211,18 @@
+@@ -169,26 +269,44 @@
        replay_running <= saved_half_period != 12'd0;
        replay_half_minus_one <= $signed({2'b00, saved_half_period - 12'd1});
        replay_last_phase <= $signed({1'b0, saved_half_period - 12'd1, 1'b1});
 +      replay_stopped <= {1'b0, saved_stopped};
++      replay_index <= 11'd0;
++      replay_stop_seen <= saved_stop_seen;
++      replay_stop_index <= saved_stop_index;
        for (int k = 0; k < 4; k++) begin
          replay_phase[k] <= $signed(saved_phase[14*k +: 14]);
 +        replay_delay[k] <= saved_delay[8*k +: 8];
@@ -186,13 +247,20 @@
        for (int k = 0; k < 4; k++) begin
          replay_phase[k] <= phase_step(replay_phase[k], replay_last_phase);
        end
-+      if (replay_stopped != 9'd0 && replay_stopped != 9'd256) begin
++      replay_index <= replay_index + 11'd1;
++      if (replay_stop_now) begin
++        replay_stopped <= 9'd1;
++      end else if (replay_stopped != 9'd0 && replay_stopped != 9'd256) begin
 +        replay_stopped <= replay_stopped + 9'd1;
 +      end
      end
    end
  
-@@ -184,11 +231,14 @@
++  // Stop the replayed tone at the sample of the recorded stop
++  assign replay_stop_now = replay_stop_seen && (replay_index == replay_stop_index);
++
+   // Register the tone and the references of the next cycle
+   always_comb begin
      for (int k = 0; k < 4; k++) begin
        if (replay_load) begin
          ref_bit_next[k] = (saved_half_period != 12'd0)
@@ -202,7 +270,8 @@
        end else if (replay_next) begin
 -        ref_bit_next[k] = replay_running && next_high(replay_phase[k], replay_last_phase, replay_half_minus_one);
 +        ref_bit_next[k] = replay_running && next_high(replay_phase[k], replay_last_phase, replay_half_minus_one)
-+            && (replay_stopped == 9'd0 || replay_stopped < {1'b0, replay_delay[k]});
++            && (replay_stop_now ? (replay_delay[k] != 8'd0)
++                : (replay_stopped == 9'd0 || replay_stopped < {1'b0, replay_delay[k]}));
        end else begin
 -        ref_bit_next[k] = step_live && next_high(ref_phase[k], last_phase, half_minus_one);
 +        ref_bit_next[k] = next_high(ref_phase[k], last_phase, half_minus_one)
