@@ -1,6 +1,6 @@
---- a/model/calibration.py	2026-12-27 13:04:28.637498838 +0000
-+++ b/model/calibration.py	2026-12-27 13:04:28.641853822 +0000
-@@ -60,10 +60,20 @@
+--- a/model/calibration.py
++++ b/model/calibration.py
+@@ -60,10 +60,22 @@
      return 1 if half_period != 0 and phase >= half_period else 0
  
  
@@ -18,10 +18,12 @@
          self.saved_phase = [[0] * 4, [0] * 4]
          self.saved_half_period = [0, 0]
 +        self.saved_left = [[0] * 4, [0] * 4]
++        self.saved_delay = [[0] * 4, [0] * 4]
++        self.saved_stop = [None, None]
          self.reset()
  
      def reset(self):
-@@ -72,63 +82,82 @@
+@@ -72,63 +84,114 @@
          self.delay = [0] * 4
          self.phase = 0
          self.ref_phase = [0] * 4
@@ -29,6 +31,11 @@
          self.replay_phase = [0] * 4
          self.replay_half_period = 0
 +        self.replay_left = [0] * 4
++        self.replay_delay = [0] * 4
++        self.replay_stop = None
++        self.replay_index = 0
++        self.capture_slot = 0
++        self.capture_next = None
          self.tone_bit = 0
          self.ref = [0] * 4
  
@@ -43,11 +50,23 @@
          # save live phase at capture start
          if phase_save:
 -            new["saved_phase"] = (phase_save_slot, list(self.ref_phase), self.live_half_period())
-+            new["saved_phase"] = (phase_save_slot, list(self.ref_phase), self.ref_half_period(), list(self.ref_left))
++            new["saved_phase"] = (phase_save_slot, list(self.ref_phase), self.ref_half_period(), list(self.ref_left),
++                                  list(self.delay))
  
          # step the live phase counters, held at phase 0 while the modulator is in reset
          run = config.tone_enable and config.tone_half_period != 0
          changed = config.tone_half_period != self.half_period or list(config.ref_delay) != self.delay
++        stop = not run and self.active and not changed and not hold
++
++        # keep the sample index of the first stop in a capture, which the save at its first sample cannot hold
++        if phase_save:
++            slot, index = phase_save_slot, 0
++            new["stop"] = (slot, 0 if stop else None)
++        else:
++            slot, index = self.capture_slot, self.capture_next
++            if index is not None and stop and self.saved_stop[slot] is None:
++                new["stop"] = (slot, index)
++        capture_next = index + 1 if index is not None and index < SAMPLES_PER_BUFFER - 1 else None
          if not run:
              active, half_period, delay = 0, self.half_period, list(self.delay)
 -            phase, ref_phase = 0, [0] * 4
@@ -73,14 +92,22 @@
 +            ref_left = [None] * 4
  
          # step the replay phase counters
++        replay_delay, replay_stop, replay_index = self.replay_delay, self.replay_stop, self.replay_index
          if replay_load:
              replay_phase = list(self.saved_phase[replay_slot])
              replay_half_period = self.saved_half_period[replay_slot]
 +            replay_left = list(self.saved_left[replay_slot])
++            replay_delay = list(self.saved_delay[replay_slot])
++            replay_stop = self.saved_stop[replay_slot]
++            replay_index = 0
          elif self.replay_half_period != 0:
              replay_phase = [phase_step(q, self.replay_half_period) for q in self.replay_phase]
              replay_half_period = self.replay_half_period
-+            replay_left = [count_down(left) for left in self.replay_left]
++            if self.replay_index == self.replay_stop:
++                replay_left = list(self.replay_delay)
++            else:
++                replay_left = [count_down(left) for left in self.replay_left]
++            replay_index = self.replay_index + 1
          else:
              replay_phase = list(self.replay_phase)
              replay_half_period = self.replay_half_period
@@ -99,23 +126,30 @@
          new.update(active=active, half_period=half_period, delay=delay, phase=phase, ref_phase=ref_phase,
 -                   replay_phase=replay_phase, replay_half_period=replay_half_period, tone_bit=tone_bit, ref=ref)
 +                   ref_left=ref_left, replay_phase=replay_phase, replay_half_period=replay_half_period,
-+                   replay_left=replay_left, tone_bit=tone_bit, ref=ref)
++                   replay_left=replay_left, replay_delay=replay_delay, replay_stop=replay_stop,
++                   replay_index=replay_index, capture_slot=slot, capture_next=capture_next, tone_bit=tone_bit,
++                   ref=ref)
          return new
  
      def commit(self, new):
          save = new.pop("saved_phase", None)
          if save is not None:
 -            slot, phases, half_period = save
-+            slot, phases, half_period, left = save
++            slot, phases, half_period, left, delay = save
              self.saved_phase[slot] = phases
              self.saved_half_period[slot] = half_period
 +            self.saved_left[slot] = left
++            self.saved_delay[slot] = delay
++        stop = new.pop("stop", None)
++        if stop is not None:
++            slot, index = stop
++            self.saved_stop[slot] = index
          for name, value in new.items():
              setattr(self, name, value)
  
---- a/model/test_calibration.py	2026-12-27 13:04:28.645672133 +0000
-+++ b/model/test_calibration.py	2026-12-27 13:04:28.649061268 +0000
-@@ -715,3 +715,120 @@
+--- a/model/test_calibration.py
++++ b/model/test_calibration.py
+@@ -715,3 +715,160 @@
      out = bench.step(scan_mode=1)
      assert out["mod_reset"] == 1 and out["mod_tone"] == 0
      assert bench.step()["mod_reset"] == 0
@@ -236,3 +270,43 @@
 +    for k, delay in enumerate(delays):
 +        assert [out["ref"][k] for out in log[replay_start:replay_start + 30]] == [
 +            pin_reference(log, delay, first + j) for j in range(30)], k
++
++
++@pytest.mark.parametrize("buffer", [0, 1])
++@pytest.mark.parametrize("stop_index", [0, 1, 2, 6, 17, 1000, 2046, 2047])
++def test_stop_during_a_capture_replays_the_stop(stop_index, buffer):
++    print(f"capture: tone disabled in the cycle of sample {stop_index} of buffer {buffer}, replayed")
++    delays = [0, 4, 16, 122]
++    bench = tone_bench(10, delays, 4, 0)
++    bench.run(40)
++    if buffer == 1:
++        capture_full(bench)
++    issued = bench.cycle
++    bench.step(command=(CAPTURE_NOW, 0))
++    first = issued + 1
++    bench.run(stop_index)
++    assert bench.cycle == first + stop_index
++    stop_tone(bench, 1)
++    assert bench.log[first]["command_done"] == 1 and bench.log[first]["command_error"] == 0
++    bench.until("capture_done_event")
++    bench.run(300)
++
++    replay_issued, error = bench.command(REPLAY_BUFFER, buffer)
++    assert error == 0
++    bench.run(REPLAY_FIRST_SAMPLE + SAMPLES_PER_BUFFER)
++    log = bench.log
++    replay_start = replay_issued + REPLAY_FIRST_SAMPLE
++    for j in range(SAMPLES_PER_BUFFER):
++        live = log[first + j]
++        replayed = log[replay_start + j]
++        assert replayed["replay_data"] == live["cic_data"]
++        assert replayed["ref"] == live["ref"], j
++
++    # the replay carries the old tone for D_k samples after the stop, then -1
++    for k, delay in enumerate(delays):
++        replayed = [out["ref"][k] for out in log[replay_start:replay_start + SAMPLES_PER_BUFFER]]
++        assert replayed == [pin_reference(log, delay, first + j) for j in range(SAMPLES_PER_BUFFER)], k
++        tail_end = stop_index + 1 + delay
++        assert all(r == -1 for r in replayed[tail_end:]), k
++        if delay >= 20 and tail_end < SAMPLES_PER_BUFFER:
++            assert 1 in replayed[stop_index + 1:tail_end], k
