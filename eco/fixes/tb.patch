@@ -19,7 +19,7 @@
      if (chirp_request || cycle == chirp_at) begin
        chirp = 1'b1;
        chirp_request = 1'b0;
-@@ -3690,6 +3695,650 @@
+@@ -3690,6 +3695,924 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -289,7 +289,7 @@
 +        for (int k = 0; k < 4; k++) begin
 +          reference[k] = tone_history[(cycle - 1 - reference_delay(k)) % HISTORY] ? 1 : -1;
 +          sum += reference[k] * (int'(previous[k]) - 512);
-+          if (reference[k] == 1 && low_run > STOP_HALF)
++          if (reference[k] == 1 && low_run > tone_half())
 +            old_tone = 1'b1;
 +        end
 +        error_value = cic_history[(cycle - 6) % HISTORY] - sum;
@@ -391,14 +391,18 @@
 +  int  stop_latency = 5;
 +  bit  tail_covered [2][STOP_FARTHEST + 2];
 +
++  function automatic int tone_half();
++    return int'(shadow_tone[11:0]);
++  endfunction
++
 +  // Position of a cycle in the running tone, from 0 in the first cycle of a high half
 +  function automatic int tone_position(int t, int rise);
-+    return (((t - rise) % (2 * STOP_HALF)) + 2 * STOP_HALF) % (2 * STOP_HALF);
++    return (((t - rise) % (2 * tone_half())) + 2 * tone_half()) % (2 * tone_half());
 +  endfunction
 +
 +  // Last cycle at or before a cycle that starts a high half on the pin
 +  function automatic int last_rise(int t);
-+    for (int r = t; r > t - 4 * STOP_HALF; r--)
++    for (int r = t; r > t - 4 * tone_half(); r--)
 +      if (tone_history[r % HISTORY] && !tone_history[(r - 1) % HISTORY])
 +        return r;
 +    return -1;
@@ -410,9 +414,9 @@
 +    earliest = -1;
 +    latest = -1;
 +    for (int t = from; t < from + 64; t++)
-+      if (tone_position(t, rise) < STOP_HALF && !tone_history[t % HISTORY]) begin
++      if (tone_position(t, rise) < tone_half() && !tone_history[t % HISTORY]) begin
 +        latest = t;
-+        earliest = tone_position(t, rise) == 0 ? t - STOP_HALF : t;
++        earliest = tone_position(t, rise) == 0 ? t - tone_half() : t;
 +        return;
 +      end
 +  endfunction
@@ -471,7 +475,7 @@
 +        decode_phase = decode_ns - cycle_start_ns[cycle % 64] - real'(decode_cycle - cycle) * core_period_ns;
 +        position = tone_position(decode_cycle + stop_latency, rise);
 +        found = decode_phase > 0.15 * core_period_ns && decode_phase < 0.85 * core_period_ns;
-+        found = found && position >= 1 && position < STOP_HALF;
++        found = found && position >= 1 && position < tone_half();
 +      end
 +    end
 +    chirp_cycle = decode_cycle + stop_latency + distance - 6;
@@ -615,6 +619,275 @@
 +    end
 +  endtask
 +
++  localparam int STOP_LEAD      = 4;
++  localparam int STOP_LATE      = 1000;
++  localparam int STOP_NEAR_LAST = 2;
++  localparam int STOP_FAR_LAST  = 10;
++  localparam int STOP_GAP_PAIRS = 4;
++
++  localparam int          CAPTURE_STOP_HALF   = 8;
++  localparam logic [31:0] CAPTURE_STOP_DELAYS = 32'h1010_1010;
++
++  bit gap_covered [2][STOP_FAR_LAST + 1];
++
++  // Pick a pclk edge STOP_LEAD periods ahead for a CTRL write that stops the tone in the second or later cycle of
++  // a high half, with its decode edge clear of a clk_core edge as in capture_in_tail. The lead leaves time to
++  // place a chirp up to STOP_FAR_LAST cycles before the stop.
++  task automatic plan_stop(input string context_text, output int decode_cycle, output real decode_ns,
++                           output int rise);
++    bit found;
++    found = 1'b0;
++    decode_cycle = cycle;
++    decode_ns = 0.0;
++    rise = last_rise(cycle - 1);
++    if (rise < 0) begin
++      fail($sformatf("%s: no rise of mod_tone before cycle %0d", context_text, cycle));
++      return;
++    end
++    for (int step = 0; step < 64 && !found; step++) begin
++      real decode_phase;
++      int  position;
++      @(posedge pclk);
++      decode_ns = $realtime + real'(STOP_LEAD + 2) * pclk_period_ns;
++      decode_cycle = core_cycle_at(decode_ns);
++      decode_phase = decode_ns - cycle_start_ns[cycle % 64] - real'(decode_cycle - cycle) * core_period_ns;
++      position = tone_position(decode_cycle + stop_latency, rise);
++      found = decode_phase > 0.15 * core_period_ns && decode_phase < 0.85 * core_period_ns;
++      found = found && position >= 1 && position < tone_half();
++    end
++    if (!found)
++      fail($sformatf("%s: no pclk edge in 64 stops the tone inside a high half", context_text));
++  endtask
++
++  // Write CTRL at the planned edge and correct the decode cycle if the access was decoded elsewhere
++  task automatic stop_at_plan(input logic [31:0] ctrl_value, input real decode_ns, input string context_text,
++                              inout int decode_cycle);
++    pclk_wait(STOP_LEAD);
++    apb_write(ADDR_CTRL, ctrl_value);
++    if (apb_decode_ns > decode_ns + 1.0 || apb_decode_ns < decode_ns - 1.0) begin
++      $display("[%0d] %s: CTRL write decoded at %0.3f ns, %0.3f ns expected", cycle, context_text, apb_decode_ns,
++               decode_ns);
++      decode_cycle = core_cycle_at(apb_decode_ns);
++    end
++  endtask
++
++  // Find the cycle in which the tone stopped, one before mod_tone first shows it, and learn the decode-to-stop
++  // delay from it. Return -1 when the pin gives only a range.
++  function automatic int measure_stop(int decode_cycle, int rise, string context_text);
++    int earliest;
++    int latest;
++    find_stop(decode_cycle, rise, earliest, latest);
++    if (latest < 0) begin
++      fail($sformatf("%s: no stop on mod_tone after the CTRL write decoded in cycle %0d", context_text,
++                     decode_cycle));
++      return -1;
++    end
++    if (earliest != latest) begin
++      stop_latency += latest - decode_cycle > stop_latency ? 1 : -1;
++      $display("[%0d] %s: stop shows on mod_tone in cycle %0d to %0d", cycle, context_text, earliest, latest);
++      return -1;
++    end
++    if (latest - decode_cycle != stop_latency)
++      $display("[%0d] %s: CTRL write decoded in cycle %0d stopped the tone %0d cycles later, %0d predicted", cycle,
++               context_text, decode_cycle, latest - decode_cycle, stop_latency);
++    stop_latency = latest - decode_cycle;
++    return latest - 1;
++  endfunction
++
++  // Capture at once with the tone running and the LMS off, stop the tone about STOP_LATE cycles after the first
++  // sample, then load midscale and replay with the LMS on
++  task automatic stop_late_in_capture();
++    string context_text;
++    real   decode_ns;
++    int    decode_cycle;
++    int    rise;
++    int    command_cycle;
++    int    start_word;
++    int    first_sample;
++    int    stop_cycle;
++
++    context_text = $sformatf("H %0d, stop late in the capture", CAPTURE_STOP_HALF);
++    $display("[%0d] phase: H %0d, REF_DELAY 0x%08h, tone stopped about %0d cycles into a capture, then replayed",
++             cycle, CAPTURE_STOP_HALF, CAPTURE_STOP_DELAYS, STOP_LATE);
++    trim_watch = 1'b0;
++    apb_write(ADDR_TONE, CAPTURE_STOP_HALF);
++    apb_write(ADDR_REF_DELAY, CAPTURE_STOP_DELAYS);
++    apb_write(ADDR_CTRL, 32'h2);
++    core_wait(random_range(60, 80));
++    apb_write(ADDR_COMMAND, CMD_CAPTURE_NOW);
++    command_cycle = cycle;
++    core_wait(STOP_LATE - 30);
++    plan_stop(context_text, decode_cycle, decode_ns, rise);
++    stop_at_plan(32'h0, decode_ns, context_text, decode_cycle);
++
++    wait_buffer_state(0, 2, 900, context_text);
++    check_capture(0, command_cycle - 4, context_text, start_word);
++    if (start_word < 0) begin
++      apb_write(ADDR_COMMAND, CMD_RELEASE);
++      return;
++    end
++    first_sample = start_word + 4;
++    stop_cycle = measure_stop(decode_cycle, rise, context_text);
++    if (stop_cycle >= 0) begin
++      $display("[%0d] %s: tone stops in cycle %0d, first sample in cycle %0d, %0d cycles before the stop", cycle,
++               context_text, stop_cycle, first_sample, stop_cycle - first_sample);
++      if (stop_cycle < first_sample + STOP_LATE / 2 || stop_cycle > first_sample + 2047)
++        fail($sformatf("%s: stop in cycle %0d is not late in the capture from cycle %0d", context_text, stop_cycle,
++                       first_sample));
++    end
++
++    coef_load(10'd512, 10'd512, 10'd512, 10'd512);
++    apb_write(ADDR_LMS_STEP, 32'd4);
++    apb_write(ADDR_CTRL, 32'h1);
++    core_wait(2);
++    trim_watch = 1'b1;
++    replay_in_tail(0, first_sample, "replay with the tone stopped late in the capture");
++    apb_write(ADDR_COMMAND, CMD_RELEASE);
++  endtask
++
++  // Capture from a chirp placed so that the first sample comes a number of cycles before the stop, or in its own
++  // cycle. Gap is the stop cycle less the first sample's cycle as measured on the pin, or -1 when the pin gives
++  // only a range or the stop came first.
++  task automatic capture_before_stop(input int buffer, input int lead, output int first_sample, output int gap);
++    string context_text;
++    real   decode_ns;
++    int    decode_cycle;
++    int    rise;
++    int    chirp_cycle;
++    int    start_word;
++    int    stop_cycle;
++
++    context_text = $sformatf("H %0d, buffer %0d, first sample about %0d cycles before the stop", tone_half(), buffer,
++                             lead);
++    first_sample = -1;
++    gap = -1;
++    apb_write(ADDR_CTRL, 32'h3);
++    core_wait(random_range(60, 80));
++    apb_write(ADDR_COMMAND, CMD_CAPTURE_CHIRP);
++    pclk_wait(8);
++    plan_stop(context_text, decode_cycle, decode_ns, rise);
++
++    // The chirp word's CIC output is due five cycles after it, and the stop one cycle before the pin shows it
++    chirp_cycle = decode_cycle + stop_latency - 6 - lead;
++    if (chirp_cycle < cycle + 2)
++      fail($sformatf("%s: chirp for cycle %0d planned in cycle %0d", context_text, chirp_cycle, cycle));
++    placed_chirps[chirp_cycle] = 1'b1;
++    stop_at_plan(32'h1, decode_ns, context_text, decode_cycle);
++
++    wait_buffer_state(buffer, 2, 900, context_text);
++    check_capture(buffer, chirp_cycle + 1, context_text, start_word);
++    if (start_word < 0)
++      return;
++    expect_equal($sformatf("%s: newest word of the first sample", context_text), start_word, chirp_cycle + 1);
++    first_sample = start_word + 4;
++    stop_cycle = measure_stop(decode_cycle, rise, context_text);
++    if (stop_cycle < 0)
++      return;
++    gap = stop_cycle - first_sample;
++    $display("[%0d] %s: tone stops in cycle %0d, first sample in cycle %0d, %0d cycles %s the stop", cycle,
++             context_text, stop_cycle, first_sample, gap < 0 ? -gap : gap, gap < 0 ? "after" : "before");
++    if (gap < 0)
++      gap = -1;
++  endtask
++
++  // Capture into both buffers with a stop in each capture, holding buffer 0 full while buffer 1 fills, then replay
++  // each and note where its first sample fell against the stop
++  task automatic stop_pair(input int lead0, input int lead1);
++    int lead [2];
++    int first_sample [2];
++    int gap [2];
++    lead = '{lead0, lead1};
++    for (int buffer = 0; buffer < 2; buffer++)
++      capture_before_stop(buffer, lead[buffer], first_sample[buffer], gap[buffer]);
++
++    for (int buffer = 0; buffer < 2; buffer++)
++      if (first_sample[buffer] >= 0) begin
++        string context_text;
++        if (gap[buffer] < 0) begin
++          context_text = $sformatf("replay of buffer %0d, first sample in cycle %0d", buffer, first_sample[buffer]);
++        end else begin
++          context_text = $sformatf("replay of buffer %0d, %0d cycles before the stop", buffer, gap[buffer]);
++          if (gap[buffer] <= STOP_FAR_LAST)
++            gap_covered[buffer][gap[buffer]] = 1'b1;
++        end
++        replay_in_tail(buffer, first_sample[buffer], context_text);
++      end
++    apb_write(ADDR_COMMAND, CMD_RELEASE);
++    apb_write(ADDR_COMMAND, CMD_RELEASE | 32'h100);
++  endtask
++
++  function automatic bit gap_reached(int buffer, int first, int last);
++    for (int gap = first; gap <= last; gap++)
++      if (gap_covered[buffer][gap])
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Aim a capture at a range that the buffer still lacks, the near one first
++  function automatic int next_lead(int buffer);
++    if (!gap_reached(buffer, 0, STOP_NEAR_LAST))
++      return random_range(0, STOP_NEAR_LAST);
++    if (!gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
++      return random_range(STOP_NEAR_LAST + 1, STOP_FAR_LAST);
++    return random_range(0, STOP_FAR_LAST);
++  endfunction
++
++  // Stop the tone in the first sample's cycle or a few cycles after it, in both buffers, for one tone setting
++  task automatic stop_sweep(input int half, input logic [31:0] delays);
++    int near [2];
++    int far [2];
++    trim_watch = 1'b0;
++    apb_write(ADDR_TONE, 32'(half));
++    apb_write(ADDR_REF_DELAY, delays);
++    core_wait(32);
++    trim_watch = 1'b1;
++    $display("[%0d] phase: H %0d, REF_DELAY 0x%08h, tone stopped 0 to %0d cycles after the first sample of a %s",
++             cycle, half, delays, STOP_FAR_LAST, "capture in each buffer, each replayed");
++    foreach (gap_covered[buffer, gap])
++      gap_covered[buffer][gap] = 1'b0;
++
++    // Cover both ranges in both buffers, with two different near gaps, then add pairs while a range is missing
++    near[0] = random_range(0, STOP_NEAR_LAST);
++    near[1] = (near[0] + random_range(1, STOP_NEAR_LAST)) % (STOP_NEAR_LAST + 1);
++    for (int buffer = 0; buffer < 2; buffer++)
++      far[buffer] = random_range(STOP_NEAR_LAST + 1, STOP_FAR_LAST);
++    stop_pair(near[0], far[1]);
++    stop_pair(far[0], near[1]);
++    for (int extra = 0; extra < STOP_GAP_PAIRS; extra++) begin
++      bit complete;
++      complete = 1'b1;
++      for (int buffer = 0; buffer < 2; buffer++)
++        if (!gap_reached(buffer, 0, STOP_NEAR_LAST) || !gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
++          complete = 1'b0;
++      if (complete)
++        break;
++      stop_pair(next_lead(0), next_lead(1));
++    end
++
++    for (int buffer = 0; buffer < 2; buffer++) begin
++      string reached;
++      reached = "";
++      for (int gap = 0; gap <= STOP_FAR_LAST; gap++)
++        if (gap_covered[buffer][gap])
++          reached = $sformatf("%s %0d", reached, gap);
++      $display("[%0d] H %0d, buffer %0d replayed with first samples at%s cycles before a stop", cycle, half,
++               buffer, reached);
++      if (!gap_reached(buffer, 0, STOP_NEAR_LAST))
++        fail($sformatf("H %0d, REF_DELAY 0x%08h: no capture into buffer %0d had its first sample %0d to %0d %s", half,
++                       delays, buffer, 0, STOP_NEAR_LAST, "cycles before a stop"));
++      if (!gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
++        fail($sformatf("H %0d, REF_DELAY 0x%08h: no capture into buffer %0d had its first sample %0d to %0d %s", half,
++                       delays, buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST, "cycles before a stop"));
++    end
++  endtask
++
++  // Stop the tone while a capture fills, late in it and just after its first sample
++  task automatic stops_in_capture();
++    stop_late_in_capture();
++    stop_sweep(CAPTURE_STOP_HALF, CAPTURE_STOP_DELAYS);
++    stop_sweep(10, 32'h7A0B_0703);
++  endtask
++
 +  task automatic run_tone_stop();
 +    int off_from;
 +    int tone_on_at;
@@ -660,6 +933,7 @@
 +    zero_mean_words = 1'b1;
 +    tail_sweep(32'h0C08_0402, STOP_FARTHEST);
 +    tail_sweep(32'h0204_080C, 7);
++    stops_in_capture();
 +    trim_watch = 1'b0;
 +    zero_mean_words = 1'b0;
 +    $display("[%0d] tone stop: %0d updates predicted, %0d on the old tone after a stop, %0d missed", cycle,
@@ -670,7 +944,7 @@
    // Run selection
    // ------------------------------------------------------------------
  
-@@ -3731,6 +4380,8 @@
+@@ -3731,6 +4654,8 @@
        "rephase":      run_rephase();
        "tone_gate":    run_tone_gate();
        "tone_restart": run_tone_restart();
