@@ -338,7 +338,7 @@
      wait_resend();
      apb_check(ADDR_ID, ID_VALUE);
      program_tone_gate(3);
-@@ -4635,7 +4655,7 @@
+@@ -4646,7 +4666,7 @@
      monitor_model_on = 1'b0;
      tone_model_on = 1'b0;
      core_wait(4);
@@ -347,7 +347,7 @@
      wait_resend();
    endtask
  
-@@ -4669,6 +4689,8 @@
+@@ -4680,6 +4700,8 @@
      shadow_defaults();
      $display("[0] run %s, seed %0d, clk_core %0.3f ns, pclk phase %0.3f ns", test_name, seed, core_period_ns,
               pclk_phase_ns);

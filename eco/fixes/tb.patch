@@ -19,7 +19,7 @@
      if (chirp_request || cycle == chirp_at) begin
        chirp = 1'b1;
        chirp_request = 1'b0;
-@@ -3690,6 +3695,924 @@
+@@ -3690,6 +3695,935 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -621,7 +621,8 @@
 +
 +  localparam int STOP_LEAD      = 4;
 +  localparam int STOP_LATE      = 1000;
-+  localparam int STOP_NEAR_LAST = 2;
++  localparam int STOP_EDGE_GAP  = 1;
++  localparam int STOP_FAR_FIRST = 3;
 +  localparam int STOP_FAR_LAST  = 10;
 +  localparam int STOP_GAP_PAIRS = 4;
 +
@@ -823,19 +824,28 @@
 +    return 1'b0;
 +  endfunction
 +
-+  // Aim a capture at a range that the buffer still lacks, the near one first
++  function automatic bit gaps_complete();
++    for (int buffer = 0; buffer < 2; buffer++)
++      if (!gap_covered[buffer][STOP_EDGE_GAP] || !gap_reached(buffer, STOP_FAR_FIRST, STOP_FAR_LAST))
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // Aim a capture at a gap that the buffer still lacks, the edge one first
 +  function automatic int next_lead(int buffer);
-+    if (!gap_reached(buffer, 0, STOP_NEAR_LAST))
-+      return random_range(0, STOP_NEAR_LAST);
-+    if (!gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
-+      return random_range(STOP_NEAR_LAST + 1, STOP_FAR_LAST);
++    if (!gap_covered[buffer][STOP_EDGE_GAP])
++      return STOP_EDGE_GAP;
++    if (!gap_reached(buffer, STOP_FAR_FIRST, STOP_FAR_LAST))
++      return random_range(STOP_FAR_FIRST, STOP_FAR_LAST);
 +    return random_range(0, STOP_FAR_LAST);
 +  endfunction
 +
-+  // Stop the tone in the first sample's cycle or a few cycles after it, in both buffers, for one tone setting
++  // Stop the tone in the first sample's cycle or a few cycles after it, in both buffers, for one tone setting.
++  // A gap of STOP_EDGE_GAP puts the first sample in the cycle in which the core's copy of CTRL.tone_enable first
++  // reads 0, so the tone still runs for that sample and stops from the next.
 +  task automatic stop_sweep(input int half, input logic [31:0] delays);
-+    int near [2];
 +    int far [2];
++    int side;
 +    trim_watch = 1'b0;
 +    apb_write(ADDR_TONE, 32'(half));
 +    apb_write(ADDR_REF_DELAY, delays);
@@ -846,38 +856,37 @@
 +    foreach (gap_covered[buffer, gap])
 +      gap_covered[buffer][gap] = 1'b0;
 +
-+    // Cover both ranges in both buffers, with two different near gaps, then add pairs while a range is missing
-+    near[0] = random_range(0, STOP_NEAR_LAST);
-+    near[1] = (near[0] + random_range(1, STOP_NEAR_LAST)) % (STOP_NEAR_LAST + 1);
++    // Aim each buffer at the edge gap once with the other buffer far from the stop
 +    for (int buffer = 0; buffer < 2; buffer++)
-+      far[buffer] = random_range(STOP_NEAR_LAST + 1, STOP_FAR_LAST);
-+    stop_pair(near[0], far[1]);
-+    stop_pair(far[0], near[1]);
-+    for (int extra = 0; extra < STOP_GAP_PAIRS; extra++) begin
-+      bit complete;
-+      complete = 1'b1;
-+      for (int buffer = 0; buffer < 2; buffer++)
-+        if (!gap_reached(buffer, 0, STOP_NEAR_LAST) || !gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
-+          complete = 1'b0;
-+      if (complete)
-+        break;
++      far[buffer] = random_range(STOP_FAR_FIRST, STOP_FAR_LAST);
++    stop_pair(STOP_EDGE_GAP, far[1]);
++    stop_pair(far[0], STOP_EDGE_GAP);
++
++    // Take the cycles on either side of the edge, one in each buffer
++    side = 2 * random_range(0, 1);
++    stop_pair(STOP_EDGE_GAP - 1 + side, STOP_EDGE_GAP + 1 - side);
++
++    // Add pairs while a buffer lacks a gap
++    for (int extra = 0; extra < STOP_GAP_PAIRS && !gaps_complete(); extra++)
 +      stop_pair(next_lead(0), next_lead(1));
-+    end
 +
 +    for (int buffer = 0; buffer < 2; buffer++) begin
 +      string reached;
++      string setting;
 +      reached = "";
 +      for (int gap = 0; gap <= STOP_FAR_LAST; gap++)
 +        if (gap_covered[buffer][gap])
 +          reached = $sformatf("%s %0d", reached, gap);
 +      $display("[%0d] H %0d, buffer %0d replayed with first samples at%s cycles before a stop", cycle, half,
 +               buffer, reached);
-+      if (!gap_reached(buffer, 0, STOP_NEAR_LAST))
-+        fail($sformatf("H %0d, REF_DELAY 0x%08h: no capture into buffer %0d had its first sample %0d to %0d %s", half,
-+                       delays, buffer, 0, STOP_NEAR_LAST, "cycles before a stop"));
-+      if (!gap_reached(buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST))
-+        fail($sformatf("H %0d, REF_DELAY 0x%08h: no capture into buffer %0d had its first sample %0d to %0d %s", half,
-+                       delays, buffer, STOP_NEAR_LAST + 1, STOP_FAR_LAST, "cycles before a stop"));
++      setting = $sformatf("H %0d, REF_DELAY 0x%08h", half, delays);
++      if (!gap_covered[buffer][STOP_EDGE_GAP])
++        fail($sformatf("%s: gap %0d missing in buffer %0d, no capture had its first sample exactly %0d %s", setting,
++                       STOP_EDGE_GAP, buffer, STOP_EDGE_GAP, "cycle before a stop"));
++      if (!gap_reached(buffer, STOP_FAR_FIRST, STOP_FAR_LAST))
++        fail($sformatf("%s: gap %0d to %0d missing in buffer %0d, no capture had its first sample %0d to %0d %s",
++                       setting, STOP_FAR_FIRST, STOP_FAR_LAST, buffer, STOP_FAR_FIRST, STOP_FAR_LAST,
++                       "cycles before a stop"));
 +    end
 +  endtask
 +
@@ -885,7 +894,9 @@
 +  task automatic stops_in_capture();
 +    stop_late_in_capture();
 +    stop_sweep(CAPTURE_STOP_HALF, CAPTURE_STOP_DELAYS);
-+    stop_sweep(10, 32'h7A0B_0703);
++
++    // Put fb1 at a delay of 0, whose reference has no tail and reads 0 from the first stopped cycle
++    stop_sweep(10, 32'h7A0B_0700);
 +  endtask
 +
 +  task automatic run_tone_stop();
@@ -944,7 +955,7 @@
    // Run selection
    // ------------------------------------------------------------------
  
-@@ -3731,6 +4654,8 @@
+@@ -3731,6 +4665,8 @@
        "rephase":      run_rephase();
        "tone_gate":    run_tone_gate();
        "tone_restart": run_tone_restart();
