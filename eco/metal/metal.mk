@@ -34,7 +34,7 @@ METAL_MAKE := $(MAKE) --no-print-directory SETTINGS=flow/respin/settings.tcl \
   SETTINGS_BASE="flow/compact/settings.tcl flow/spare/settings.tcl" BUILD_NAME=$(METAL_NAME) RTL_DIR=$(METAL_TREE)/rtl \
   FLOORPLAN_CHECK=flow/compact/check_floorplan.py \
   GLOBAL_PLACE_HOOK="flow/compact/read_registers.py flow/spare/spares.py" PLACE_HOOK=flow/spare/fix_spares.py \
-  ECO_HOOK="flow/fast/eco_slew.tcl flow/respin/eco_antenna.tcl" CHECK_WORK=$(METAL)/checks \
+  ECO_HOOK="flow/fast/eco_skew.tcl flow/fast/eco_slew.tcl flow/respin/eco_antenna.tcl" CHECK_WORK=$(METAL)/checks \
   EARLY_CONFIG=signoff/$(DESIGN)_compact-2v2.toml
 .PHONY: release-2v2 release-2v2-signoff
 release-2v2: metal-source
