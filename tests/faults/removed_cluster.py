@@ -31,7 +31,8 @@ def centre(inst):
 
 
 # Collect the clusters and the functional cells
-# A functional cell is a cell of the synthesized netlist or a scan cell of the stitch, as in the field report.
+# A functional cell is a standard cell of the synthesized netlist or a scan cell of the stitch, as in the field
+# report. The macros are left out as there, since their centres lie far from every cluster.
 with open(netlist) as channel:
     logic_names = set(re.findall(r"^\s*\w+\s+\\?(\S+)\s*\(", channel.read(), re.MULTILINE))
 clusters = {}
@@ -40,6 +41,8 @@ for inst in block.getInsts():
     master = inst.getMaster()
     name = inst.getName().replace("\\", "")
     match = re.match(r"^spare_(\d{2})_", name)
+    if master.isBlock():
+        continue
     if match:
         clusters.setdefault(match.group(1), []).append(inst)
     elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and not re.search(r"__(conb|fill|decap)_", master.getName()) \
