@@ -522,7 +522,7 @@ The tables of this note are generated from each release's own build. In
 the repository, release 1.0's come from the build of run r19, whose final
 database equals that of run r12, the release 1.0 sign-off, release
 2.0's from the build of run r22, release 2.1's from the build of run r26,
-and releases 2.2's and 3.0's from the builds of run r35. Each was read with
+and releases 2.2's and 3.0's from the builds of run r36. Each was read with
 the report of its release's ``signoff run --release`` on that build.
 
 ``make signoff``, ``make compact-signoff``, ``make spare-signoff``,

@@ -61,31 +61,31 @@ sdadc_dbe_compact-2v1,timed_endpoints,12798
 sdadc_dbe_compact-2v1,wire_length_um,1.40125e+06
 sdadc_dbe_compact-2v2,bench_cycles_per_sample,16
 sdadc_dbe_compact-2v2,bench_latency_cycles,284
-sdadc_dbe_compact-2v2,cell_area_um2,301149
+sdadc_dbe_compact-2v2,cell_area_um2,304780
 sdadc_dbe_compact-2v2,core_area_um2,2.52667e+06
 sdadc_dbe_compact-2v2,die_area_um2,2.59638e+06
-sdadc_dbe_compact-2v2,excepted_endpoints,538
+sdadc_dbe_compact-2v2,excepted_endpoints,576
 sdadc_dbe_compact-2v2,exceptions,18
-sdadc_dbe_compact-2v2,hold_slack_ns,0.05168
+sdadc_dbe_compact-2v2,hold_slack_ns,0.066339
 sdadc_dbe_compact-2v2,max_delays_ns,12
 sdadc_dbe_compact-2v2,period_ns,12.698
-sdadc_dbe_compact-2v2,power_mw,100.62
-sdadc_dbe_compact-2v2,setup_slack_ns,1.09263
-sdadc_dbe_compact-2v2,synth_cells,40845
-sdadc_dbe_compact-2v2,timed_endpoints,13363
-sdadc_dbe_compact-2v2,wire_length_um,1.42528e+06
+sdadc_dbe_compact-2v2,power_mw,101.074
+sdadc_dbe_compact-2v2,setup_slack_ns,1.09818
+sdadc_dbe_compact-2v2,synth_cells,41180
+sdadc_dbe_compact-2v2,timed_endpoints,13622
+sdadc_dbe_compact-2v2,wire_length_um,1.44912e+06
 sdadc_dbe_fast,bench_cycles_per_sample,16
 sdadc_dbe_fast,bench_latency_cycles,285
-sdadc_dbe_fast,cell_area_um2,317605
+sdadc_dbe_fast,cell_area_um2,321983
 sdadc_dbe_fast,core_area_um2,2.52667e+06
 sdadc_dbe_fast,die_area_um2,2.59638e+06
-sdadc_dbe_fast,excepted_endpoints,708
+sdadc_dbe_fast,excepted_endpoints,630
 sdadc_dbe_fast,exceptions,18
-sdadc_dbe_fast,hold_slack_ns,0.067777
+sdadc_dbe_fast,hold_slack_ns,0.044938
 sdadc_dbe_fast,max_delays_ns,11
 sdadc_dbe_fast,period_ns,11.111
-sdadc_dbe_fast,power_mw,117.601
-sdadc_dbe_fast,setup_slack_ns,0.443195
-sdadc_dbe_fast,synth_cells,42595
-sdadc_dbe_fast,timed_endpoints,14350
-sdadc_dbe_fast,wire_length_um,1.45607e+06
+sdadc_dbe_fast,power_mw,118.832
+sdadc_dbe_fast,setup_slack_ns,0.153761
+sdadc_dbe_fast,synth_cells,42876
+sdadc_dbe_fast,timed_endpoints,14551
+sdadc_dbe_fast,wire_length_um,1.472e+06

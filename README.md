@@ -20,15 +20,15 @@ Both pictures are drawn with `IMAGE_RESOLUTION=2.8` (`flow/image.tcl`), so they 
 |---|---|
 | ![Release 1.0 with the removed cells](runs/r17-release-1v0-removed.png) | ![Release 1.1 with the added cells](runs/r17-release-1v1-added.png) |
 
-| release 2.1, routed (run r26's database) | release 3.0, routed (run r35) |
+| release 2.1, routed (run r26's database) | release 3.0, routed (run r36) |
 |---|---|
-| ![Release 2.1 routed](runs/r32-release-2v1-scaled.png) | ![Release 3.0 routed](runs/r35-release-3v0.png) |
+| ![Release 2.1 routed](runs/r32-release-2v1-scaled.png) | ![Release 3.0 routed](runs/r36-release-3v0.png) |
 
 Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 
-| release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, routed (run r35) |
+| release 2.1, the 44 spare clusters in blue (run r26) | release 2.2, routed (run r36) |
 |---|---|
-| ![Release 2.1 spare field](runs/r26-release-2v1-spares.png) | ![Release 2.2 routed](runs/r35-release-2v2.png) |
+| ![Release 2.1 spare field](runs/r26-release-2v1-spares.png) | ![Release 2.2 routed](runs/r36-release-2v2.png) |
 
 ## Releases
 
@@ -38,15 +38,16 @@ Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 | 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24 | r17, r18, r19, r24 |
 | 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
 | 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28 and r29 | r23, r25, r26, r28, r29 |
-| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, and the fixes of the event crossing and the tone references, built from RTL in release 2.1's outline with its spare field | 78eae77 (r35) | r35 |
-| 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built from RTL in release 2.0's outline with release 2.1's spare field | 78eae77 (r35) | r35 |
+| 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, and the fixes of the event crossing and the tone references, built from RTL in release 2.1's outline with its spare field | 2923d24 and df39e70 (r36) | r35, r36 |
+| 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built from RTL in release 2.0's outline with release 2.1's spare field | 2923d24 and df39e70 (r36) | r35, r36 |
 
-Releases 2.2 and 3.0 are the releases offered for use, one for each speed grade. Releases 1.0, 1.1, 2.0 and 2.1,
-and the earlier layouts of releases 2.2 and 3.0 (up to commit 32e7d74), keep two faults that the fixes of
-`eco/fixes/` mend. Two core events of one kind less than a pclk period apart can leave their IRQ_STATUS bit clear,
-and every tone reference drops to 0 in the cycle after CTRL.tone_enable is cleared, where it should carry the old
-tone for D_k more cycles. Releases 1.0 to 2.1 are not built again, and stay in the tree as the bases of the two
-releases offered for use.
+Releases 2.2 and 3.0, as laid out in run r36, are the releases offered for use, one for each speed grade.
+Releases 1.0, 1.1, 2.0 and 2.1, and the earlier layouts of releases 2.2 and 3.0 (up to commit 32e7d74), keep three
+faults that the fixes of `eco/fixes/` mend. Two core events of one kind less than a pclk period apart can leave
+their IRQ_STATUS bit clear, every tone reference drops to 0 in the cycle after CTRL.tone_enable is cleared, where
+it should carry the old tone for D_k more cycles, and the replay of a capture during which the tone stops keeps
+the old tone after the stop. The layouts of run r35 (commit 78eae77) mend the first two faults and keep the third.
+Releases 1.0 to 2.1 are not built again, and stay in the tree as the bases of the two releases offered for use.
 
 ### Release 1.0
 
@@ -130,19 +131,20 @@ tied (design review M1, M5). `flow/spare/field_report.py` checks the field on th
 Release 2.2 is release 2.1's function with the tone held at a modulator reset and ID 0x44424502. `mod_tone` is 0
 while `mod_reset` is high and in the cycle after it falls, and the tone generator restarts at phase 0 in every
 cycle of a modulator reset, as after a change of TONE (specification, Function of release 2.2; design review M3,
-M4). It also carries two fixes, which release 3.0 takes too:
+M4). It also carries these fixes, which release 3.0 takes too:
 
 | fix | rule it meets |
 |---|---|
 | each kind of core event steps a Gray code of three toggles, each through its own synchronizer, and any change of the code sets the IRQ_STATUS bit | every core event sets its bit within 3 Tp + Tc, or 4 Tp on a late synchronizer, however closely events of one kind follow each other (interface, Interrupts) |
 | the reference phases keep stepping after CTRL.tone_enable falls, so each reference carries the old tone for D_k more cycles, and a capture whose first sample falls in that tail saves it for its replay | r_k(n) is the `mod_tone` pin in cycle n + 1 - D_k, and only a restart counts the earlier tone as 0 (specification, Tone generator) |
+| a capture keeps the index of the sample in whose cycle the tone first stops, and its replay starts the tail there | during replay each sample meets the references that it met live, unless the tone restarted during the capture (interface, Capture and replay) |
 
 Release 2.2 is built from RTL in release 2.1's outline, pins, power grid and spare field, with release 2.1's flow
 and settings. `make metal-source` applies release 1.1's patches, release 2.2's of `eco/metal/` and the fixes of
 `eco/fixes/` (RTL, model and testbench) to a copy in `build/sdadc_dbe_2v2/project`, and `make release-2v2` builds
 it under `flow/respin/settings.tcl`, which names only the build folder and the RTL, in `build/sdadc_dbe_2v2`.
-After the post-route ECO it runs release 3.0's slew repeater stage and `flow/respin/eco_antenna.tcl`, which routes
-each net that still breaks an antenna rule again from a fresh global route.
+After the post-route ECO it runs release 3.0's skew and slew repeater stages and `flow/respin/eco_antenna.tcl`, which
+routes each net that still breaks an antenna rule again from a fresh global route.
 `signoff/sdadc_dbe_compact-2v2.toml` signs it off with release 2.0's locked limits.
 
 Up to commit 32e7d74, release 2.2 was a metal-only ECO on release 2.1's final database, and that layout keeps both
@@ -290,82 +292,83 @@ spare field's own targets.
 
 ### Release 2.2
 
-Every figure comes from run r35 (`runs/r35-releases-2v2-3v0.rst`), `make release-2v2 THREADS=7` in the project
-checkout, with sign-off and the own scripts at commit 4b47ed8, whose stages are those of commit 78eae77. Every target of release 2.0 holds, and so do the
-spare field's own targets.
+Every figure comes from run r36 (`runs/r36-releases-2v2-3v0.rst`), `make release-2v2 THREADS=7` in the project
+checkout with the RTL of commit 2923d24 and the post-route stages of commit aaf9a17, signed off at commit df39e70.
+Every target of release 2.0 holds, and so do the spare field's own targets.
 
-| target | limit | measured (run r35) | source |
+| target | limit | measured (run r36) | source |
 |---|---|---|---|
 | sign-off of release 2.2, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | `signoff run signoff/sdadc_dbe_compact-2v2.toml --release` |
 | die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline and pins | signoff goals, `flow/compact/check_floorplan.py` |
-| setup at ss with 5% OCV | slack at least 0 | +1.093 ns (`frame_cycle[2]` into MAC2's accumulator) | signoff slack, `flow/path_report.tcl` |
-| hold, func and shift, at ss, tt and ff | at least 0 | +0.052 ns (ff) | signoff slack |
-| port-1 words into MAC2 and MAC3, APB inputs and outputs, setup at ss | slack at least 0 | +2.280, +2.972, +10.001 and +18.302 ns | `flow/path_report.tcl` |
-| half-cycle macro read at ss | reported | +3.608 ns, `u_capture_buf.g_macro[0]` | `flow/path_report.tcl` |
-| clk_core insertion delay at ss | at most 3.5 ns | 3.004 ns | `flow/clock_report.tcl` |
-| skew among flops outside the schedule | at most 0.6 ns | 0.565 ns at ss, 0.232 ns at ff | `flow/clock_report.tcl` |
-| read registers after their macro clock | at most 0.1 ns | margin 0.058 ns (ss), 0.067 ns (ff) | `flow/clock_report.tcl` |
-| clock trunk current | the kit's rules | every segment within them, worst 94.6% | `flow/trunk_current.tcl` |
-| hold buffers | under 8% of cell area | 0.69% (209 cells) | `flow/hold_report.py` |
-| timing models against flat timing | within 30 ps | within 15 ps, ss, tt and ff | `flow/model_check.py` |
-| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 44 clusters, 1.66%, reach 136.5 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
-| scan chains | within one flop | 396 to 397 flops, 3,171 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| setup at ss with 5% OCV | slack at least 0 | +1.098 ns (`hb1_keep` into MAC2's accumulator) | signoff slack, `flow/path_report.tcl` |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.066 ns (ff) | signoff slack |
+| port-1 words into MAC2 and MAC3, APB inputs and outputs, setup at ss | slack at least 0 | +2.056, +2.743, +9.794 and +18.307 ns | `flow/path_report.tcl` |
+| half-cycle macro read at ss | reported | +2.824 ns, `u_capture_buf.g_macro[2]` | `flow/path_report.tcl` |
+| clk_core insertion delay at ss | at most 3.5 ns | 2.881 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.433 ns at ss, 0.182 ns at ff | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.052 ns (ss), 0.081 ns (ff) | `flow/clock_report.tcl` |
+| clock trunk current | the kit's rules | every segment within them, worst 93.8% | `flow/trunk_current.tcl` |
+| hold buffers | under 8% of cell area | 0.71% (218 cells) | `flow/hold_report.py` |
+| timing models against flat timing | within 30 ps | within 16 ps, ss, tt and ff | `flow/model_check.py` |
+| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 44 clusters, 1.64%, reach 133.9 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| scan chains | within one flop | 403 to 404 flops, 3,231 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
 | latency and interval | 284 and 16 after every reset | 284 and 16 | testbench workload run |
 | ID | 0x44424502 | 0x44424502 | bench runs `registers`, `tone_gate` |
 | static IR drop | 2% per rail | 0.06% | signoff ir |
-| slew, capacitance, fanout | Liberty and 1 ns | no miss, after two repeaters of the slew stage | signoff electrical |
-| DRC, LVS, antennas | none | 0, clean, 0, after one net routed again by the antenna stage | signoff drc, lvs, antenna |
-| cells | reported | 40,845 at synthesis, 46,723 placed, 301,149 um² | signoff size, placement |
-| coverage, mutants | 90% lines and branches | 98.9% and 98.5%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
-| power, workload at tt | reported | 100.6 mW | signoff power |
+| slew, capacitance, fanout | Liberty and 1 ns | no miss | signoff electrical |
+| DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
+| cells | reported | 41,180 at synthesis, 47,073 placed, 304,780 um² | signoff size, placement |
+| coverage, mutants | 90% lines and branches | 98.9% and 98.6%, 30 of 30 and 20 of 20 mutants | signoff coverage, mutants |
+| power, workload at tt | reported | 101.1 mW | signoff power |
 
 ### Release 3.0
 
-Every figure comes from run r35 (`runs/r35-releases-2v2-3v0.rst`), `make fast` and `make fast-signoff THREADS=8`
-in the project checkout at commit 78eae77.
+Every figure comes from run r36 (`runs/r36-releases-2v2-3v0.rst`), `make fast THREADS=8` in the project checkout
+with the RTL of commit 2923d24, and `make fast-signoff THREADS=8` with its release run at commit df39e70.
 
-| target | limit | measured (run r35) | source |
+| target | limit | measured (run r36) | source |
 |---|---|---|---|
 | sign-off of release 3.0, func and shift, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 checks | `signoff run signoff/sdadc_dbe_fast.toml` |
 | clk_core | 11.111 ns, uncertainty 0.40 / 0.05 ns | 11.111 ns, 0.40 / 0.05 ns | `constraints/fast/func.sdc`, signoff clocks |
-| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.443 ns (func, `staging_a[1]` into MAC0's operand `pair[14]`) | signoff slack, `flow/path_report.tcl` |
-| hold, func and shift, at ss, tt and ff | at least 0 | +0.068 ns (func and shift, ff) | signoff slack |
-| placed setup slack at ss | at least +0.9 ns | +1.310 ns | placement stage |
-| path groups at ss | reported | `lms_update` +2.450, `mac_accumulate` +2.099, `mac_multiply` +0.585, `frame_decode` +3.294, west inputs +2.074, west outputs +3.409, east outputs +3.132 ns | `flow/path_report.tcl` |
-| half-cycle macro read at ss | reported (about 1.0 ns expected) | +1.475 ns, `u_capture_buf.g_macro[2]` | `flow/path_report.tcl` |
+| setup at ss with 5% OCV, func and shift | slack at least 0 | +0.154 ns (func, delay macro A's `read_data1[17]` into MAC3's operand `pair[14]`) | signoff slack, `flow/path_report.tcl` |
+| hold, func and shift, at ss, tt and ff | at least 0 | +0.045 ns (shift, ff), +0.048 ns (func, ff) | signoff slack |
+| placed setup slack at ss | at least +0.9 ns | +1.053 ns | placement stage |
+| path groups at ss | reported | `port1_mac3` +0.154, `port1_mac2` +1.269, `lms_update` +2.531, `mac_accumulate` +1.532, `mac_multiply` +0.612, `frame_decode` +3.364, west inputs +2.520, west outputs +3.604, east outputs +2.909 ns | `flow/path_report.tcl` |
+| half-cycle macro read at ss | reported (about 1.0 ns expected) | +2.357 ns, `u_fir_decim.u_delay_b` | `flow/path_report.tcl` |
 | crossings | `set_max_delay` at most 11.0 ns, each with its reason | 11.0 ns, 18 exceptions | signoff exceptions, crossings |
-| clk_core insertion delay at ss | at most 3.5 ns | 2.932 ns | `flow/clock_report.tcl` |
-| skew among flops outside the schedule | at most 0.6 ns | 0.568 ns at ss, 0.218 ns at ff; no offset scheduled | `flow/clock_report.tcl` |
-| read registers after their macro clock | at most 0.1 ns | margin 0.066 ns (ss), 0.084 ns (ff) | `flow/clock_report.tcl` |
-| clock trunk current | the kit's rules | 53 segments within them, worst 94.2% | `flow/trunk_current.tcl` |
-| hold buffers | under 8% of cell area | 0.85% (271 cells) | `flow/hold_report.py` |
+| clk_core insertion delay at ss | at most 3.5 ns | 3.071 ns | `flow/clock_report.tcl` |
+| skew among flops outside the schedule | at most 0.6 ns | 0.518 ns at ss, 0.225 ns at ff; no offset scheduled | `flow/clock_report.tcl` |
+| read registers after their macro clock | at most 0.1 ns | margin 0.017 ns (ss), 0.049 ns (ff) | `flow/clock_report.tcl` |
+| clock trunk current | the kit's rules | 52 segments within them, worst 92.0% | `flow/trunk_current.tcl` |
+| hold buffers | under 8% of cell area | 1.11% (361 cells) | `flow/hold_report.py` |
 | latency and interval | fixed, at most 320 cycles; 16 | 285 and 16 after every reset | testbench workload run |
 | minimum reset length | 3 pclk + 2 clk_core | 142.2 ns in the bench's reset tests and the reset X check | testbench, `flow/reset_xsim.py` |
 | ID | 0x44424503 | 0x44424503 | bench runs `registers`, `resets`, `tone_gate` |
 | die area | at most 2.60 mm² | 2,596,380 um², release 2.0's outline and pins | signoff goals, `flow/compact/check_floorplan.py` |
-| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 45 clusters, 1.62%, reach 136.1 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
+| spare field | 1.5% to 2.5%, reach 150 um, none floating, flops clocked, tied, chained | 45 clusters, 1.59%, reach 135.7 um, every input tied, every flop on an ungated leaf and in a chain | `flow/spare/field_report.py`, `flow/scan_shift_sim.py` |
 | static IR drop | 2% per rail, with 9.2 and 5.8 mW macros | 0.07% | signoff ir |
 | layers | met1 to met4 signals, met4 and met5 power | as required | signoff routing, grid |
-| timing models against flat timing | within 30 ps | within 19 ps, ss, tt and ff | `flow/model_check.py` |
+| timing models against flat timing | within 30 ps | within 17 ps, ss, tt and ff | `flow/model_check.py` |
 | DRC, LVS, antennas | none | 0, clean, 0 | signoff drc, lvs, antenna |
-| scan chains | within one flop | 424 to 425 flops, 3,397 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
-| cells | below 72,000 | 42,595 at synthesis, 49,271 placed, 317,605 um² | signoff size, synthesis |
-| coverage, mutants | 90% lines and branches | 98.9% and 98.5%, 29 of 30 and 20 of 20 mutants | signoff coverage, mutants |
-| power, workload at tt | reported (about 113 mW expected) | 117.6 mW | signoff power |
+| scan chains | within one flop | 432 to 433 flops, 3,457 in all, 1 lockup latch | `flow/scan_stitch.py`, `flow/scan_shift_sim.py` |
+| cells | below 72,000 | 42,876 at synthesis, 49,508 placed, 321,983 um² | signoff size, synthesis |
+| coverage, mutants | 90% lines and branches | 98.9% and 98.6%, 30 of 30 and 20 of 20 mutants | signoff coverage, mutants |
+| power, workload at tt | reported (about 113 mW expected) | 118.8 mW | signoff power |
 
 ## What is closed and what is open
 
 Releases 2.2 and 3.0, the releases offered for use, carry the fixes of `eco/fixes/` and are **signed off** from
-the builds of run r35 (`runs/r35-releases-2v2-3v0.rst`). Release 2.2 gave SIGNOFF PASS on `signoff/sdadc_dbe_compact-2v2.toml` with `--release` and 31 checks. Release 3.0 gave SIGNOFF PASS on
-`signoff/sdadc_dbe_fast.toml` with 30 checks, and `signoff run --release` gave SIGNOFF PASS with 31 checks on the same build. Every own script of
-release 2.1 and the field report pass on both builds, and `flow/digests.py` records both builds' digests in
-`runs/digests.tsv`. Neither release was built again from a clean clone after these changes, so run r35's
-databases have not been repeated.
+the builds of run r36 (`runs/r36-releases-2v2-3v0.rst`). Release 2.2 gave SIGNOFF PASS on
+`signoff/sdadc_dbe_compact-2v2.toml` with `--release` and 31 checks. Release 3.0 gave SIGNOFF PASS on
+`signoff/sdadc_dbe_fast.toml` with 30 checks, and `signoff run --release` gave SIGNOFF PASS with 31 checks on the same build. Every own script of release
+2.1 and the field report pass on both builds, and `flow/digests.py` records both builds' digests in
+`runs/digests.tsv`. Neither release was built again from a clean clone, so run r36's databases have not been
+repeated.
 
 Releases 1.0, 1.1, 2.0 and 2.1 keep their sign-offs of runs r12 to r29. `signoff run --release` gave SIGNOFF PASS
 on each at commit 66b2c81 on the builds of runs r24 and r26, and their configurations and records have not changed
 since. Their builds were not made again here, so `make digest-check` was run only on releases 2.2 and 3.0. They
-keep the two faults named under Releases. No sign-off item is open, so the repository has no `signoff/pending`.
+keep the three faults named under Releases. No sign-off item is open, so the repository has no `signoff/pending`.
 What remains open is the list of known weaknesses at the end of this section.
 
 CI runs `make test`, which now takes releases 2.2 and 3.0, not release 1.0, through the flow to the stitched
@@ -374,7 +377,8 @@ only. A clean clone of commit 4c8c2b3 ran `.ci/run` with an empty HOME on an idl
 aim of 20 minutes. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
 1,365 s.
 
-The figures of releases 2.2 and 3.0 come from run r35, at commit 78eae77 (release 2.2's sign-off at commit 4b47ed8, which changes only records). The figures of release
+The figures of releases 2.2 and 3.0 come from run r36, with the RTL of commit 2923d24 and sign-off at commit
+df39e70. The figures of release
 1.0 come from run r12 at commit 3e8c59f, those of release 1.1 from run r17 at commit ad90d2f, those of release 2.0
 from run r22 at commit 42e6d12, and those of release 2.1 from run r26 at commit cc93b6e.
 
@@ -385,20 +389,19 @@ Closed with the fixes of releases 2.2 and 3.0:
   run sends monitor and re-phase pairs 1 to 3 cycles apart at many phases of pclk, and four events of every kind
   between core resets, and checks `irq`, IRQ_STATUS and EVENT_COUNT for each. It fails on the earlier RTL of
   both releases (up to 7 of 40 monitor pairs and 6 of 8 re-phase pairs set nothing) and passes on the fixed RTL.
-- Each tone reference keeps the old tone for D_k cycles after CTRL.tone_enable falls, and a capture that starts in
-  that tail saves it for its replay. The bench's `tone_stop` run predicts every trim from the `mod_tone` pin's
-  history across 12 stops, and replays captures in both buffers whose first samples lie 1 to 14 cycles after a
-  stop. It fails on the earlier RTL of both releases and passes on the fixed RTL. The reference model has the same
-  fix and 23 new tests.
-- Sign-off's mutation check leaves one survivor on both releases, the FIR word-index mutant that `make formal`
-  covers. Two earlier survivors in the new logic (a saved delay taken from the wrong reference, and a
-  synchronizer of the capture-abandoned code stuck) led to the wider `tone_stop` and `event_pairs` runs.
-- Release 2.2 is built from RTL, so its base layers are its own. Its first build missed the slew limit at two loads
-  of a wire buffer and kept one antenna miss that the diode repair could not mend. It now runs release 3.0's slew
-  repeater stage and `flow/respin/eco_antenna.tcl` after the post-route ECO.
-- Release 3.0's first build of the fixed RTL met timing with a skew of 0.698 ns at ss, because a balance pad at
-  global routing made capture macro 0's branch the latest of the tree. `flow/fast/eco_skew.tcl` gives such a pad
-  a stronger buffer after the post-route ECO, and the skew is 0.568 ns.
+- Each tone reference keeps the old tone for D_k cycles after CTRL.tone_enable falls, a capture that starts in
+  that tail saves it for its replay, and a capture during which the tone stops keeps the sample of the stop, where
+  its replay starts the tail. The bench's `tone_stop` run predicts every trim from the `mod_tone` pin's history
+  across 12 stops, replays captures in both buffers whose first samples lie 1 to 14 cycles after a stop, and
+  replays captures whose tone stops about 1,000 samples in, in the first sample's own cycle and 1 to 10 samples
+  after it, with H of 8 and 10 and delays from 0 to 122. It fails on the earlier RTL of both releases and passes
+  on the fixed RTL, seeds 1 to 6. The reference model has the same fixes, with 39 tests of them.
+- Sign-off's mutation check catches 30 of 30 mutants and 20 of 20 in control logic on both releases. Mutants and
+  hand-made probes of the fixes' logic that survived earlier versions of the `tone_stop` and `event_pairs` runs
+  led to their present form.
+- Release 2.2 is built from RTL, so its base layers are its own. After the post-route ECO, both releases run
+  `flow/fast/eco_skew.tcl`, which gives a balance pad on the latest clock branches a stronger buffer while the skew
+  at ss exceeds 0.55 ns, and `flow/fast/eco_slew.tcl`. Release 2.2 then runs `flow/respin/eco_antenna.tcl`.
 - `make test` holds releases 2.2 and 3.0 to their own constraints, settings and floorplan check in CI.
 
 Closed with release 3.0:
@@ -407,12 +410,12 @@ Closed with release 3.0:
   and found the MAC multiply and frame decode classes short of +0.9 ns, the LMS update at +2.296 ns and no
   accumulate, CIC, half-band, macro, port or crossing path within 2.5 ns (design review G1, G6, G8, run r30).
 - Release 3.0's RTL keeps the LMS update and the MAC accumulators as one-cycle recurrences and adds the partial
-  products in a stage of their own (G3). It placed at +1.310 ns (G2) and signed off at +0.443 ns (run r35).
+  products in a stage of their own (G3). It placed at +1.053 ns (G2) and signed off at +0.154 ns (run r36).
 - The testbench expects ID 0x44424503 and L = 285, derives the minimum reset length (142.2 ns) and a 30-step
   reset sweep over 320 ns from the period (G4), and fails only those two checks on release 2.2's RTL. Two checks of
   release 2.2's bench that failed at the new period on release 2.2's RTL through timing alone were corrected
   (specification, Speed grade of release 3.0, Verification). `make fast-test` runs the model tests, bench,
-  coverage (98.9% of lines, 98.5% of branches) and mutants (29 of 30, and 20 of 20 in control logic) in `make test`.
+  coverage (98.9% of lines, 98.6% of branches in run r36) and mutants (30 of 30, and 20 of 20 in control logic) in `make test`.
 - `make fast-formal` proves by k-induction that release 3.0's FIR stage gives release 2.2's outputs and chirp tag
   one cycle later, from any state after a reset, across restarts and for any samples and memory contents, and sees
   a copy with the start one cycle late fail. The multipliers are cut in the proof, and a simulation of both
@@ -496,19 +499,23 @@ Closed with release 1.1:
 
 Known weaknesses:
 
-- Release 3.0's worst setup paths run into the MAC operands and partial products (+0.443 ns at ss, from
-  `staging_a[1]` into MAC0's `pair[14]`). Synthesis maps each cone to the 9,400 ps target and then recovers area up
+- Release 3.0's worst setup path runs from delay macro A's port-1 read registers into MAC3's operands (+0.154 ns at
+  ss, `read_data1[17]` into `pair[14]`). The post-route ECO's balance put a pad (`clkpad_eco_165`) ahead of the
+  port-1 branch, so those registers launch about 0.74 ns after the MAC3 registers capture. The MAC operands and
+  partial products follow at +0.612 ns. Synthesis maps each cone to the 9,400 ps target and then recovers area up
   to it, and the target takes no account of OCV or wires.
-- Release 3.0's skew at ss is 0.568 ns against the 0.6 ns limit. The balance at global routing settles on its
-  estimate of the wiring, and on the extracted wiring a pad that it placed made capture macro 0's branch 0.13 ns
-  later than the rest. `flow/fast/eco_skew.tcl` only strengthens such pads on the latest branches; it does not
-  delay early leaves, and the MAC2 leaf in the east channel stays the earliest at 2.364 ns. The twin limit of
-  0.25 pF rests on an estimate that reads about 30% under the extracted load.
+- The balance at global routing settles on its estimate of the wiring, and on the extracted wiring a pad that it
+  placed can make one macro branch the latest of the tree (0.680 ns of skew at ss on release 2.2 and 0.563 ns on
+  release 3.0 after routing in run r36). `flow/fast/eco_skew.tcl` only strengthens such pads on the latest
+  branches, to 0.433 and 0.518 ns; it does not delay early leaves. The twin limit of 0.25 pF rests on an estimate
+  that reads about 30% under the extracted load.
 - The skew stage times its pad swap on the extracted wiring of every other net, and checks setup and hold then.
   The two nets it routes again are timed only by sign-off and the clock report.
-- In release 3.0 the slew stage after the skew stage times on the parasitics extracted before the skew stage, so
-  the two nets that the skew stage routes again are judged for slew by sign-off alone. The same holds for release
-  2.2's antenna stage after its slew stage.
+- The slew stage after the skew stage times on the parasitics extracted before the skew stage, so the two nets that
+  the skew stage routes again are judged for slew by sign-off alone. The same holds for release 2.2's antenna
+  stage after its slew stage.
+- Release 3.0's read registers after their macro clock keep a margin of 0.017 ns at ss against the 0.1 ns rule
+  (capture macro 0 in run r36).
 - `make test` takes 1,099 s on an idle machine, close to CI's aim of 20 minutes, because the two short flows run
   side by side at 8 threads each. The benches of releases 1.0 and 1.1 are left to `make function-test` and
   `make eco-test`, outside CI.
@@ -518,17 +525,22 @@ Known weaknesses:
 - Release 2.2's digests were recorded at 7 threads and release 3.0's at 8, and `make digest-check` takes one
   THREADS, so it names the other release's thread count as different. Each release was checked with
   `flow/digests.py` at its own count.
-- A capture replays the references from the save at its first sample. If TONE, REF_DELAY or CTRL.tone_enable
-  changes while the capture fills, the replay meets the references of the old setting, as the specification
-  states (Capture buffers).
+- A replay follows the live references through a stop but not through a restart during its capture, as the
+  interface allows (Capture and replay). A new TONE or REF_DELAY counts as a restart also while the tone is
+  stopped, so such a write in a reference's tail during a capture leaves the replay on the old tail.
+- The bench's sweeps of stops during a capture place each stop inside a high half of the tone, where the pin
+  shows it exactly. Each buffer must reach a first sample in the cycle in which tone_enable first reads 0 and one
+  3 to 10 cycles before the stop, so each seed covers only one or two of those far distances, and only fb1 has a
+  delay of 0, in the H = 10 sweep.
 - Releases 2.2 and 3.0 keep the IDs 0x44424502 and 0x44424503 of their earlier layouts, so software cannot tell
   the fixed builds from those layouts by ID.
 - The crossing check of sign-off judges the structure of the twelve event synchronizers only. That each event
   flips one toggle of its Gray code rests on the bench's `event_pairs` run and on the mutation check, not on a proof.
 - The bench runs have no metastability, so the late-synchronizer bound of 4 Tp is never approached: the slowest
   `irq` in `event_pairs` came 180 ns after its event, against 220 ns.
-- Under a load of about 25, the `tone_restart,tone_stop` run took up to 18.8 s of the bench's 20 s per run inside
-  sign-off's mutation step.
+- The `tone_restart,tone_stop` run has 212,661 cycles at 12.698 ns, 42% more than before the test of stops during a
+  capture. In run r36's sign-off of release 2.2 it took up to 4.6 s in the mutation step and up to 31.6 s in the
+  gate-level simulation of the final netlist (run r35: 13.3 s), where no other run took over 8.5 s.
 - If the core reset asserts in the cycle in which release 3.0's `bb_valid` would load a sample, that sample is
   dropped, where release 2.2 still delivered it one cycle earlier. This follows from the added stage.
 - `make fast-formal` covers functional mode only and assumes a regular clock, and it takes the equality of the
