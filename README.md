@@ -373,8 +373,8 @@ What remains open is the list of known weaknesses at the end of this section.
 
 CI runs `make test`, which now takes releases 2.2 and 3.0, not release 1.0, through the flow to the stitched
 global placement, their checks and `signoff run --early`, side by side, and runs the benches of those two releases
-only. A clean clone of commit 4c8c2b3 ran `.ci/run` with an empty HOME on an idle machine in 1,099 s, within CI's
-aim of 20 minutes. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
+only. A clean clone of commit 20655e8 ran `.ci/run` with an empty HOME on an idle machine in 906 s, within CI's aim
+of 20 minutes. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
 1,365 s.
 
 The figures of releases 2.2 and 3.0 come from run r36, with the RTL of commit 2923d24 and sign-off at commit
@@ -516,7 +516,7 @@ Known weaknesses:
   stage after its slew stage.
 - Release 3.0's read registers after their macro clock keep a margin of 0.017 ns at ss against the 0.1 ns rule
   (capture macro 0 in run r36).
-- `make test` takes 1,099 s on an idle machine, close to CI's aim of 20 minutes, because the two short flows run
+- `make test` takes 906 s on an idle machine, close to CI's aim of 20 minutes, because the two short flows run
   side by side at 8 threads each. The benches of releases 1.0 and 1.1 are left to `make function-test` and
   `make eco-test`, outside CI.
 - Release 2.2's antenna stage routes a net again from a fresh global route, with an antenna repair on that route
