@@ -362,8 +362,10 @@ the builds of run r36 (`runs/r36-releases-2v2-3v0.rst`). Release 2.2 gave SIGNOF
 `signoff/sdadc_dbe_compact-2v2.toml` with `--release` and 31 checks. Release 3.0 gave SIGNOFF PASS on
 `signoff/sdadc_dbe_fast.toml` with 30 checks, and `signoff run --release` gave SIGNOFF PASS with 31 checks on the same build. Every own script of release
 2.1 and the field report pass on both builds, and `flow/digests.py` records both builds' digests in
-`runs/digests.tsv`. Neither release was built again from a clean clone, so run r36's databases have not been
-repeated.
+`runs/digests.tsv`. Run r37 built both again from a clean clone of commit c593812 (`runs/r37-clean-rebuild.rst`).
+Release 3.0 equals run r36 at every stage. Release 2.2 equals it up to the scan stitch, and then differs, because
+the place stage mirrored two cells the other way. Its clock figures stayed within 3 ps, and its skew stage acted
+as in run r36.
 
 Releases 1.0, 1.1, 2.0 and 2.1 keep their sign-offs of runs r12 to r29. `signoff run --release` gave SIGNOFF PASS
 on each at commit 66b2c81 on the builds of runs r24 and r26, and their configurations and records have not changed
@@ -559,6 +561,9 @@ Known weaknesses:
 - Release 2.0's port-1 read registers are put beside `dout1` by a script after global placement, not by a fence:
   an exclusive region made the global placer diverge (GPL-0304, run r20). Detailed placement and repair may still
   move them, and the floorplan check holds each of the 64 to its band.
+- The place stage's `optimize_mirroring` gave two cells of release 2.2 another orientation in run r37 than in run
+  r36, on the same host and thread count, so a rebuild of release 2.2 may not reproduce run r36's databases. The
+  cause was not traced.
 - The digests hold for this host's CPU and thread count. A rebuild on another host is expected to differ below a
   picosecond before the post-route stage (run r13) and is then reported with both builds' figures.
 - Release 2.1's reach is measured from the logic cells. The antenna diodes, clock leaves and wire buffers that the
