@@ -162,8 +162,10 @@ spare-%: eco-source
 include eco/eco.mk
 
 # Release 2.2
-# The path is the checkout's, because release 1.1's patched tree runs this Makefile and links only the files of eco/.
-include $(dir $(abspath $(firstword $(MAKEFILE_LIST))))eco/metal/metal.mk
+# Include it and release 3.0's rules from the checkout's path, because release 1.1's patched tree runs this
+# Makefile and links only the files at the top of eco/.
+CHECKOUT := $(dir $(abspath $(firstword $(MAKEFILE_LIST))))
+include $(CHECKOUT)eco/metal/metal.mk
 
 # Tests and sign-off
 SIGNOFF := signoff run signoff/$(DESIGN).toml
@@ -310,4 +312,4 @@ digest-fault: $(BUILD)/final.def
 	@echo "digest-fault: the digest check fails on the moved cell"
 
 # Release 3.0, the 90 MHz grade
-include eco/fast/fast.mk
+include $(CHECKOUT)eco/fast/fast.mk
