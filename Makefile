@@ -171,7 +171,7 @@ include $(CHECKOUT)eco/metal/metal.mk
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 SIGNOFF_FLAGS ?=
 .PHONY: test model-test function-test eco-test early ci-releases
-test: model-test metal-test fast-test ci-releases
+test: model-test eco-make-check metal-test fast-test ci-releases
 
 # Reference model and filter design
 model-test:

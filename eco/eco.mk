@@ -133,6 +133,15 @@ monitor-eco: $(ECO_BUILD)/final.odb
 	$(OPENROAD) -python eco/image.py --database $(BUILD)/final.odb --output $(ECO_BUILD)/eco_removed.png \
 	  --changes $(ECO_BUILD)/eco_changes.txt --kind removed 2>&1 | tee -a $(ECO_LOGS)/eco_image.log
 
+# Parse the Makefile in the patched tree as monitor-eco runs it, and list its hand-off commands without running them
+# The rules of release 1.0 have no recursive make, so the dry run starts no tool.
+.PHONY: eco-make-check
+eco-make-check: eco-source
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_MAKE) --dry-run handoff final-image > $(ECO_LOGS)/make_check.log
+	@grep -q "flow/finish.tcl" $(ECO_LOGS)/make_check.log
+	@echo "eco-make-check: the patched tree parses the Makefile and lists $$(wc -l < $(ECO_LOGS)/make_check.log) lines of hand-off commands"
+
 # Sign-off of release 1.1, then release 1.0's own checks on its build
 .PHONY: eco-signoff
 eco-signoff: monitor-eco

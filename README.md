@@ -446,8 +446,11 @@ Closed with releases 2.1 and 2.2:
   that layout's sign-off).
 - The generated tables of the integration notes (pins, clock arrivals, models, straps, power, scan chains) are
   written for releases 2.0, 2.1 and 2.2 from their own builds.
-- A relative include made the patched tree of release 1.1 lose release 2.2's rules and stop before its hand-off
-  views (run r24); the include now names the checkout's folder.
+- Release 1.1's patched tree runs the Makefile from its own folder and links only the files at the top of `eco/`,
+  so the Makefile includes the rules of releases 2.2 and 3.0 by the checkout's folder. `make eco-make-check`, part
+  of `make test`, parses the Makefile in that tree as `make monitor-eco` does and lists its hand-off commands
+  without running them. It fails with "No rule to make target 'eco/fast/fast.mk'" when release 3.0's rules are
+  included by a relative path.
 - Release 2.1 and the earlier layout of release 2.2 built and signed off in one uninterrupted make from a clean
   clone (runs r28 and r29). The route
   stage writes its stamp again after a pass that followed a new mapping, so the next make does not route the same
@@ -664,10 +667,11 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 
 | command | what it does | time on 8 threads |
 |---|---|---|
-| `make test` | release 1.0's model tests and filter check, `--only design,bench,coverage,mutants` with the model tests for release 2.2's patched copy, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs. `make function-test` and `make eco-test` run the bench of releases 1.0 and 1.1 | about 18 min |
+| `make test` | release 1.0's model tests and filter check, `make eco-make-check`, `--only design,bench,coverage,mutants` with the model tests for release 2.2's patched copy, `--only lock,design,bench,coverage,mutants` with the model tests for release 3.0's, then for releases 2.2 and 3.0 side by side the flow through global placement and scan stitching with its checks and release 2.0's floorplan check, and `signoff run --early` on that database; this is what CI runs. `make function-test` and `make eco-test` run the bench of releases 1.0 and 1.1 | about 18 min |
 | `make place` | synthesis, floorplan, global placement, scan stitching, placement | about 10 min |
 | `make handoff` | clock tree, routing, post-route ECO, fill, GDS, checked LEF, early and late Liberty of both modes at ss, tt and ff, netlists with and without supplies, SPEF, stand-alone SDC of both modes; the integration notes list each view | about 35 min more |
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
+| `make eco-make-check` | the Makefile parsed in release 1.1's patched tree as `make monitor-eco` runs it, with its hand-off commands listed and none run; part of `make test` | under 1 s |
 | `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 25 min |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min |
 | `make compact` | release 2.0: the patched copy, then synthesis through the hand-off views under `flow/compact/settings.tcl` in `build/sdadc_dbe_compact`; `make compact-STAGE` runs one stage or view, for example `make compact-place` | about 50 min |
