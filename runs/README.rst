@@ -405,3 +405,66 @@ record of each run that decided something sits beside this table.
      - 0
      - 317,605
      - r35-releases-2v2-3v0.rst
+   * - r36
+     - release 2.2 with the stop kept in a capture, signed off
+     - +1.098
+     - 0.00
+     - +0.066
+     - 0
+     - 0
+     - 304,780
+     - r36-releases-2v2-3v0.rst
+   * - r36
+     - release 3.0 with the stop kept in a capture, signed off
+     - +0.154
+     - 0.00
+     - +0.045
+     - 0
+     - 0
+     - 321,983
+     - r36-releases-2v2-3v0.rst
+   * - r37
+     - releases 2.2 and 3.0 from a clean clone, compared by digest, not signed off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r37-clean-rebuild.rst
+   * - r38
+     - release 1.0 by make signoff from a clean clone, signed off
+     - +0.357
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 293,690
+     - r38-clean-signoff-1v0-2v1.rst
+   * - r38
+     - release 1.1 by make signoff from a clean clone, signed off
+     - +0.086
+     - 0.00
+     - +0.047
+     - 0
+     - 0
+     - 295,840
+     - r38-clean-signoff-1v0-2v1.rst
+   * - r38
+     - release 2.0 by make compact-signoff from a clean clone, signed off
+     - +0.871
+     - 0.00
+     - +0.059
+     - 0
+     - 0
+     - 287,520
+     - r38-clean-signoff-1v0-2v1.rst
+   * - r38
+     - release 2.1 by make spare-signoff from a clean clone, signed off
+     - +0.765
+     - 0.00
+     - +0.064
+     - 0
+     - 0
+     - 292,300
+     - r38-clean-signoff-1v0-2v1.rst

@@ -34,10 +34,10 @@ Both are drawn with `IMAGE_RESOLUTION=2.8`, in the same outline.
 
 | release | what it is | commit of its figures | run |
 |---|---|---|---|
-| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18, r19 and r24 | r12, r15, r17, r18, r19, r24 |
-| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24 | r17, r18, r19, r24 |
-| 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 | r20, r22, r24 |
-| 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28 and r29 | r23, r25, r26, r28, r29 |
+| 1.0 | the block as frozen and signed off | 3e8c59f (r12), rebuilt equal in r15, r17, r18, r19 and r24, rebuilt and signed off in r38 with one pin order changed | r12, r15, r17, r18, r19, r24, r38 |
+| 1.1 | release 1.0 with CTRL.monitor_any_sign, made as an ECO on release 1.0's final database and signed off | ad90d2f (r17), rebuilt equal in r18, r19 and r24, rebuilt and signed off in r38 on r38's release 1.0 | r17, r18, r19, r24, r38 |
+| 2.0 | release 1.1's function built again from RTL in a compact outline of at most 2.60 mm² | 42e6d12 (r22), rebuilt equal in r24 and r38 | r20, r22, r24, r38 |
+| 2.1 | release 2.0 with a field of 44 spare-cell clusters in its base layers, built again from RTL in release 2.0's outline | cc93b6e (r26), rebuilt equal in r28, r29 and r38 | r23, r25, r26, r28, r29, r38 |
 | 2.2 | release 2.1 with the tone held at a modulator reset and ID 0x44424502, and the fixes of the event crossing and the tone references, built from RTL in release 2.1's outline with its spare field | 2923d24 and df39e70 (r36) | r35, r36 |
 | 3.0 | release 2.2's function at 90 MHz with ID 0x44424503 and L = 285, built from RTL in release 2.0's outline with release 2.1's spare field | 2923d24 and df39e70 (r36) | r35, r36 |
 
@@ -47,7 +47,8 @@ faults that the fixes of `eco/fixes/` mend. Two core events of one kind less tha
 their IRQ_STATUS bit clear, every tone reference drops to 0 in the cycle after CTRL.tone_enable is cleared, where
 it should carry the old tone for D_k more cycles, and the replay of a capture during which the tone stops keeps
 the old tone after the stop. The layouts of run r35 (commit 78eae77) mend the first two faults and keep the third.
-Releases 1.0 to 2.1 are not built again, and stay in the tree as the bases of the two releases offered for use.
+Releases 1.0 to 2.1 stay in the tree as the bases of the two releases offered for use, and their one-command
+sign-off targets run from a clean clone (run r38).
 
 ### Release 1.0
 
@@ -367,16 +368,20 @@ Release 3.0 equals run r36 at every stage. Release 2.2 equals it up to the scan 
 the place stage mirrored two cells the other way. Its clock figures stayed within 3 ps, and its skew stage acted
 as in run r36.
 
-Releases 1.0, 1.1, 2.0 and 2.1 keep their sign-offs of runs r12 to r29. `signoff run --release` gave SIGNOFF PASS
-on each at commit 66b2c81 on the builds of runs r24 and r26, and their configurations and records have not changed
-since. Their builds were not made again here, so `make digest-check` was run only on releases 2.2 and 3.0. They
-keep the three faults named under Releases. No sign-off item is open, so the repository has no `signoff/pending`.
+Releases 1.0, 1.1, 2.0 and 2.1 keep their sign-offs of runs r12 to r29. Run r38
+(`runs/r38-clean-signoff-1v0-2v1.rst`) ran `make signoff`, `make spare-signoff` and `make compact-signoff` from
+clean clones of commit c2df33b, and each exited with status 0. Release 1.0 gave SIGNOFF PASS with 30 checks
+(setup +0.357 ns, hold +0.048 ns), release 1.1 with 32 (+0.086 ns, +0.047 ns), release 2.0 with 30 and release 2.1
+with 30, and every own script passed on each build. Releases 2.0 and 2.1 equal their recorded digests at every
+stage. Release 1.0 differs from run r18's digests from the clock tree on, through one pin order (listed under
+known weaknesses), and release 1.1, built on it, differs too. They keep the three faults named under Releases. No sign-off item is open, so the repository has no `signoff/pending`.
 What remains open is the list of known weaknesses at the end of this section.
 
 CI runs `make test`, which now takes releases 2.2 and 3.0, not release 1.0, through the flow to the stitched
 global placement, their checks and `signoff run --early`, side by side, and runs the benches of those two releases
 only. A clean clone of commit 20655e8 ran `.ci/run` with an empty HOME on an idle machine in 906 s, within CI's aim
-of 20 minutes. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
+of 20 minutes. A clean clone of commit 0914d72, which adds `make eco-make-check`, passed in 757 s beside run r38's
+sign-off of release 1.1. With the benches of releases 1.0 and 1.1 as well, an idle clean clone of commit 8f19718 took
 1,365 s.
 
 The figures of releases 2.2 and 3.0 come from run r36, with the RTL of commit 2923d24 and sign-off at commit
@@ -504,6 +509,12 @@ Closed with release 1.1:
 
 Known weaknesses:
 
+- `sram_read_registers` in `flow/sram_clocks.tcl` sorts the read registers by their OpenDB object handles, whose
+  text holds a memory address. With address-space randomization their order, and with it the pin order of a
+  read-register leaf net, can change from run to run. Run r38's release 1.0 differs from run r18's digests from
+  `cts.odb` on, where one pin order is the only difference, and its later stages then signed off 22 ps lower in
+  setup (+0.357 against +0.379 ns). Six runs of the search on one placed database gave two orders. The flow keeps the sort,
+  because a sort by name would change the databases of every release.
 - Release 3.0's worst setup path runs from delay macro A's port-1 read registers into MAC3's operands (+0.154 ns at
   ss, `read_data1[17]` into `pair[14]`). The post-route ECO's balance put a pad (`clkpad_eco_165`) ahead of the
   port-1 branch, so those registers launch about 0.74 ns after the MAC3 registers capture. The MAC operands and
@@ -673,7 +684,7 @@ Icarus Verilog, Python 3 with NumPy and pytest, the sky130A PDK with its SRAM ma
 | `make monitor-eco` | release 1.1: the patched copy, its synthesis and the ECO stages on release 1.0's final database, then its hand-off views and the pictures of its added and removed cells | about 45 min after `make handoff` |
 | `make eco-make-check` | the Makefile parsed in release 1.1's patched tree as `make monitor-eco` runs it, with its hand-off commands listed and none run; part of `make test` | under 1 s |
 | `make eco-signoff` | `signoff run signoff/sdadc_dbe-1v1.toml` and every own script of release 1.0 again on release 1.1's build | about 25 min |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/sdadc_dbe.toml` and the project's own scan-shift, reset, clock, hold-buffer, path, trunk-current, floorplan, abstract and timing-model scripts, then `make eco-signoff`; fails on any miss. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` for both releases | about 2 h 20 min alone, 3 h 29 min in run r38 beside two other sign-offs |
 | `make compact` | release 2.0: the patched copy, then synthesis through the hand-off views under `flow/compact/settings.tcl` in `build/sdadc_dbe_compact`; `make compact-STAGE` runs one stage or view, for example `make compact-place` | about 50 min |
 | `make compact-signoff` | `make compact` from a clean checkout, then `signoff run signoff/sdadc_dbe_compact.toml` and every own script of release 1.0 on release 2.0's build, with release 2.0's floorplan check; fails on any miss | about 1 h 10 min |
 | `make spare` | release 2.1: the patched copy of release 1.1, then synthesis through the hand-off views under `flow/spare/settings.tcl` in `build/sdadc_dbe_2v1`, with the spare field laid after global placement; `make spare-STAGE` runs one stage or view | about 45 min |
